@@ -1,0 +1,1416 @@
+// Self-checking testbench of mps_top
+`timescale 1ns/1ps
+
+module mps_tb;
+
+  import mps_pkg::*;
+
+  localparam int SAMPLE_LINES = 16384;
+  localparam int COMMAND_RECORDS = 4096;
+  localparam int REPORT_LINES = 2048;
+  localparam logic [63:0] REPORT_END = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  // Waiting on the design for this long with no word moving on either stream is a hang
+  localparam int STALL_LIMIT = 100000;
+  localparam int DRAIN_CYCLES = 2000;
+
+  // No register sits at this address, so a write there must change nothing
+  localparam logic [7:0] UNUSED_ADDRESS = 8'h80;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_RANDOM = 3;
+
+  // Clocks
+  real core_period;
+  real sample_period;
+  logic clk_core;
+  logic clk_sample;
+
+  initial begin
+    core_period = 8.680;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.680;
+    clk_core = 1'b0;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    sample_period = 32.552;
+    clk_sample = 1'b0;
+    #1.7;
+    forever #(sample_period / 2.0) clk_sample = ~clk_sample;
+  end
+
+  // Design
+  logic        rst_core_n;
+  logic        rst_sample_n;
+  logic [3:0]  smp_valid;
+  logic [31:0] smp_i;
+  logic [31:0] smp_q;
+  logic        cmd_valid;
+  logic [31:0] cmd_data;
+  logic        cmd_ready;
+  logic        rpt_valid;
+  logic [63:0] rpt_data;
+  logic        rpt_ready;
+  logic [19:0] scan_out;
+
+  mps_top dut (
+    .clk_core     (clk_core),
+    .clk_sample   (clk_sample),
+    .rst_core_n   (rst_core_n),
+    .rst_sample_n (rst_sample_n),
+    .smp_valid    (smp_valid),
+    .smp_i        (smp_i),
+    .smp_q        (smp_q),
+    .cmd_valid    (cmd_valid),
+    .cmd_data     (cmd_data),
+    .cmd_ready    (cmd_ready),
+    .rpt_valid    (rpt_valid),
+    .rpt_data     (rpt_data),
+    .rpt_ready    (rpt_ready),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (20'd0),
+    .scan_out     (scan_out)
+  );
+
+  // Verdict
+  bit finished;
+
+  longint unsigned cycle;
+  longint unsigned watchdog_limit;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+      $finish;
+    end
+  endtask
+
+  task automatic pass();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // Case files
+  logic [63:0] stream [SAMPLE_LINES];
+  logic [39:0] commands [COMMAND_RECORDS];
+  logic [63:0] expected [REPORT_LINES];
+  bit          case_user [64];
+
+  logic [63:0] expect_search [$];
+  logic [63:0] expect_track [$];
+  logic [63:0] expect_event [$];
+
+  bit case_active;
+  int case_reports;
+  int search_offset;
+  int event_allowance;
+
+  // Sample stream
+  int         stream_lines;
+  bit         stream_free;
+  int         samples_sent;
+  int         sample_pace;
+  int         pace_count;
+  int         release_edges;
+  logic [3:0] antenna_on;
+  event       chip_driven;
+
+  // Command and report streams
+  bit command_gaps;
+  bit abort_words;
+  int words_accepted;
+  int offer_mark;
+  int waiting_on_design;
+  int ready_mode;
+
+  // Port monitor state
+  int              core_release_edges;
+  int              reset_edges;
+  bit              reset_acted;
+  bit              holding;
+  logic [63:0]     held_data;
+  int              stall_cycles;
+  bit              reset_fresh;
+  int              fresh_events;
+  longint unsigned last_report_cycle;
+
+  // Packets and searches seen at cmd_*
+  bit              packet_open;
+  logic [3:0]      packet_opcode;
+  int              payload_count;
+  int              searches_decoded;
+  logic [5:0]      search_user [$];
+  longint unsigned search_cycle [$];
+  bit              done_seen [int];
+  int              done_count;
+
+  // Reports seen at rpt_*
+  logic [63:0]     log_data [$];
+  longint unsigned log_cycle [$];
+  int              epoch_count;
+  int              peak_count;
+  logic [5:0]      peak_user;
+  logic [7:0]      peak_bin [16];
+  logic [31:0]     peak_value [16];
+
+  // Sequence state
+  bit traffic_on;
+  bit traffic_idle;
+  bit config_stale;
+  bit stretch_done;
+
+  // Report fields
+  function automatic logic [3:0] report_type(input logic [63:0] data);
+    return data[63:60];
+  endfunction
+
+  function automatic logic [5:0] report_user(input logic [63:0] data);
+    return data[59:54];
+  endfunction
+
+  function automatic logic [3:0] done_status(input logic [63:0] data);
+    return data[53:50];
+  endfunction
+
+  function automatic int done_peaks(input logic [63:0] data);
+    return int'(data[49:45]);
+  endfunction
+
+  function automatic int done_passes(input logic [63:0] data);
+    return int'(data[44:41]);
+  endfunction
+
+  function automatic int done_number(input logic [63:0] data);
+    return int'(data[15:0]);
+  endfunction
+
+  function automatic logic [1:0] track_finger(input logic [63:0] data);
+    return data[53:52];
+  endfunction
+
+  function automatic logic [3:0] track_status(input logic [63:0] data);
+    return data[51:48];
+  endfunction
+
+  function automatic int track_position(input logic [63:0] data);
+    return int'(data[47:38]);
+  endfunction
+
+  function automatic int track_accumulator(input logic [63:0] data);
+    return int'($signed(data[37:33]));
+  endfunction
+
+  function automatic logic [1:0] track_move(input logic [63:0] data);
+    return data[32:31];
+  endfunction
+
+  // Command words
+  function automatic logic [31:0] header(input logic [3:0] opcode, input logic [7:0] field);
+    return {1'b1, opcode, 19'd0, field};
+  endfunction
+
+  function automatic logic [31:0] payload(input logic [30:0] value);
+    return {1'b0, value};
+  endfunction
+
+  function automatic int chips();
+    return samples_sent / 2;
+  endfunction
+
+  // Window start this many chips behind the chips sent, kept even
+  function automatic logic [13:0] window_behind(input int distance);
+    logic [13:0] window;
+    window = 14'(chips() - distance);
+    window[0] = 1'b0;
+    return window;
+  endfunction
+
+  // Sample driver
+
+  // Samples offered during the sample reset and for three edges after it must be dropped
+  always @(posedge clk_sample) begin
+    logic [63:0] line;
+    if (!rst_sample_n) begin
+      release_edges <= 0;
+      samples_sent <= 0;
+      pace_count <= 0;
+      smp_valid <= 4'hf;
+      smp_i <= $urandom;
+      smp_q <= $urandom;
+    end else if (release_edges < 2) begin
+      release_edges <= release_edges + 1;
+      smp_valid <= 4'hf;
+      smp_i <= $urandom;
+      smp_q <= $urandom;
+    end else begin
+      if (pace_count == 0 && (samples_sent < stream_lines || stream_free)) begin
+        if (samples_sent < stream_lines)
+          line = stream[samples_sent];
+        else
+          line = {$urandom, $urandom};
+        smp_valid <= antenna_on;
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          smp_i[8*antenna +: 8] <= line[16*antenna +: 8];
+          smp_q[8*antenna +: 8] <= line[16*antenna+8 +: 8];
+        end
+        samples_sent <= samples_sent + 1;
+        if (samples_sent % 2 == 1)
+          -> chip_driven;
+      end else begin
+        smp_valid <= 4'h0;
+        smp_i <= $urandom;
+        smp_q <= $urandom;
+      end
+      pace_count <= (pace_count + 1 >= sample_pace) ? 0 : pace_count + 1;
+    end
+  end
+
+  // Report ready
+
+  always @(posedge clk_core) begin
+    case (ready_mode)
+      READY_TOGGLE: rpt_ready <= !rpt_ready;
+      READY_LOW:    rpt_ready <= 1'b0;
+      READY_RANDOM: rpt_ready <= ($urandom_range(0, 3) != 0);
+      default:      rpt_ready <= 1'b1;
+    endcase
+  end
+
+  // Port monitor
+
+  task automatic core_reset_seen();
+    packet_open = 1'b0;
+    searches_decoded = 0;
+    search_user.delete();
+    search_cycle.delete();
+    done_seen.delete();
+    done_count = 0;
+    epoch_count = 0;
+    peak_count = 0;
+    holding = 1'b0;
+    reset_fresh = 1'b1;
+    fresh_events = 0;
+    config_stale = 1'b1;
+  endtask
+
+  task automatic command_accepted(input logic [31:0] word);
+    if (word[31]) begin
+      reset_fresh = 1'b0;
+      packet_opcode = word[30:27];
+      payload_count = 0;
+      packet_open = (packet_opcode == OP_CONFIG || packet_opcode == OP_CONTEXT);
+      if (packet_opcode == OP_SEARCH) begin
+        search_user.push_back(word[5:0]);
+        search_cycle.push_back(cycle);
+        searches_decoded++;
+      end
+    end else if (packet_open) begin
+      payload_count++;
+      if (packet_opcode == OP_CONFIG && payload_count == 1)
+        packet_open = 1'b0;
+      if (packet_opcode == OP_CONTEXT && payload_count == 3)
+        packet_open = 1'b0;
+    end
+  endtask
+
+  // Checks that hold for every report, whatever the run
+  task automatic check_report(input logic [63:0] data);
+    logic [3:0] kind;
+    int number;
+    kind = report_type(data);
+
+    // Nothing may be left over from before a core reset
+    if (reset_fresh) begin
+      if (kind != RPT_EVENT || data[59:56] != 4'd1 || fresh_events > 0)
+        fail($sformatf("report %016h after a core reset and before any command", data));
+      fresh_events++;
+    end
+
+    case (kind)
+      RPT_PEAK: begin
+        if (data[49:48] != 0 || data[39:32] != 0)
+          fail($sformatf("PEAK %016h has unused bits set", data));
+        if (int'(data[53:50]) != peak_count)
+          fail($sformatf("PEAK %016h has index %0d, expected %0d", data, data[53:50], peak_count));
+        if (peak_count > 0 && report_user(data) != peak_user)
+          fail($sformatf("PEAK %016h for another user within one search", data));
+        for (int k = 0; k < peak_count; k++) begin
+          if ((data[47:40] > peak_bin[k] ? data[47:40] - peak_bin[k] : peak_bin[k] - data[47:40]) < 3)
+            fail($sformatf("PEAK %016h lies within two bins of peak %0d", data, k));
+        end
+        if (peak_count > 0) begin
+          if (data[31:0] > peak_value[peak_count-1] ||
+              (data[31:0] == peak_value[peak_count-1] && data[47:40] < peak_bin[peak_count-1]))
+            fail($sformatf("PEAK %016h out of selection order", data));
+        end
+        peak_user = report_user(data);
+        peak_bin[peak_count] = data[47:40];
+        peak_value[peak_count] = data[31:0];
+        peak_count++;
+      end
+
+      RPT_DONE: begin
+        number = done_number(data);
+        if (data[40:16] != 0)
+          fail($sformatf("DONE %016h has unused bits set", data));
+        if (done_status(data) > ST_LOCKSTEP)
+          fail($sformatf("DONE %016h has an unknown status", data));
+        if (number >= searches_decoded)
+          fail($sformatf("DONE %016h for search %0d, but only %0d SEARCH packets were sent", data, number, searches_decoded));
+        if (done_seen.exists(number))
+          fail($sformatf("DONE %016h repeats search %0d", data, number));
+        if (report_user(data) != search_user[number])
+          fail($sformatf("DONE %016h names user %0d, search %0d was for user %0d", data, report_user(data), number, search_user[number]));
+        if (done_status(data) == ST_DONE) begin
+          if (done_peaks(data) != peak_count)
+            fail($sformatf("DONE %016h counts %0d peaks, %0d PEAK reports came", data, done_peaks(data), peak_count));
+          if (peak_count > 0 && peak_user != report_user(data))
+            fail($sformatf("DONE %016h follows PEAK reports of user %0d", data, peak_user));
+          if (done_passes(data) != PASSES)
+            fail($sformatf("DONE %016h ran %0d passes, a search has %0d", data, done_passes(data), PASSES));
+          peak_count = 0;
+        end else begin
+          if (done_peaks(data) != 0)
+            fail($sformatf("DONE %016h with a non-zero status counts peaks", data));
+          if (done_status(data) != ST_LOCKSTEP && done_passes(data) >= PASSES)
+            fail($sformatf("DONE %016h with a non-zero status ran every pass", data));
+          if (done_status(data) == ST_NO_CONTEXT && done_passes(data) != 0)
+            fail($sformatf("DONE %016h without a context ran passes", data));
+        end
+        done_seen[number] = 1'b1;
+        done_count++;
+      end
+
+      RPT_TRACK: begin
+        if (data[30:0] != 0)
+          fail($sformatf("TRACK %016h has unused bits set", data));
+        if (track_status(data) == ST_NO_CONTEXT || track_status(data) > ST_LOCKSTEP)
+          fail($sformatf("TRACK %016h has a status that a tracking slot cannot have", data));
+        if (track_status(data) == ST_DONE) begin
+          if (track_move(data) == 2'd2)
+            fail($sformatf("TRACK %016h has an unknown move", data));
+          if (track_move(data) != 2'd0 && track_accumulator(data) != 0)
+            fail($sformatf("TRACK %016h moved without clearing its accumulator", data));
+        end
+      end
+
+      RPT_EVENT: begin
+        if (data[51:0] != 0)
+          fail($sformatf("EVENT %016h has unused bits set", data));
+        if (data[59:56] == 4'd1) begin
+          if (int'(data[55:52]) != (epoch_count + 1) % 16)
+            fail($sformatf("EVENT %016h gives epoch %0d, expected %0d", data, data[55:52], (epoch_count + 1) % 16));
+          epoch_count++;
+        end else if (data[59:56] != 4'd2) begin
+          fail($sformatf("EVENT %016h has an unknown cause", data));
+        end
+      end
+
+      default:
+        fail($sformatf("report %016h has an unknown type", data));
+    endcase
+  endtask
+
+  // Reports of the running case, each kind in the order of its file
+  task automatic compare_report(input logic [63:0] data);
+    logic [63:0] wanted;
+    case (report_type(data))
+      RPT_PEAK, RPT_DONE: begin
+        if (expect_search.size() == 0)
+          fail($sformatf("unexpected report %016h, no PEAK or DONE left in the case", data));
+        wanted = expect_search.pop_front();
+        if (report_type(wanted) == RPT_DONE)
+          wanted[15:0] = wanted[15:0] + 16'(search_offset);
+        if (data !== wanted)
+          fail($sformatf("report %016h mismatch, expected %016h", data, wanted));
+      end
+      RPT_TRACK: begin
+        if (expect_track.size() == 0)
+          fail($sformatf("unexpected report %016h, no TRACK left in the case", data));
+        wanted = expect_track.pop_front();
+        if (data !== wanted)
+          fail($sformatf("report %016h mismatch, expected %016h", data, wanted));
+      end
+      default: begin
+        if (event_allowance > 0 && data[59:56] == 4'd1 &&
+            (expect_event.size() == 0 || expect_event[0] !== data)) begin
+          event_allowance--;
+          return;
+        end
+        if (expect_event.size() == 0)
+          fail($sformatf("unexpected report %016h, no EVENT left in the case", data));
+        wanted = expect_event.pop_front();
+        if (data !== wanted)
+          fail($sformatf("report %016h mismatch, expected %016h", data, wanted));
+      end
+    endcase
+    case_reports++;
+  endtask
+
+  task automatic report_received(input logic [63:0] data);
+    check_report(data);
+    log_data.push_back(data);
+    log_cycle.push_back(cycle);
+    last_report_cycle = cycle;
+    if (case_active)
+      compare_report(data);
+  endtask
+
+  // Values read here are those of the cycle that ends at this edge
+  always @(posedge clk_core) begin
+    bit progress;
+    progress = 1'b0;
+
+    if (!rst_core_n) begin
+      core_release_edges = 0;
+      if (reset_edges < 4)
+        reset_edges++;
+      else
+        reset_acted = 1'b1;
+      core_reset_seen();
+    end else if (core_release_edges < 1000) begin
+      core_release_edges++;
+    end
+
+    if (reset_acted) begin
+      if ($isunknown(cmd_ready) || $isunknown(rpt_valid))
+        fail("cmd_ready or rpt_valid is unknown");
+      if (rpt_valid === 1'b1 && $isunknown(rpt_data))
+        fail("rpt_data is unknown while rpt_valid is high");
+      if (!rst_core_n || core_release_edges <= 3) begin
+        if (cmd_ready !== 1'b0)
+          fail("cmd_ready is high during the core reset or within three edges of its release");
+        if (rpt_valid !== 1'b0)
+          fail("rpt_valid is high during the core reset or within three edges of its release");
+      end
+    end
+
+    if (rst_core_n && reset_acted) begin
+      if (holding && (rpt_valid !== 1'b1 || rpt_data !== held_data))
+        fail($sformatf("report %016h withdrawn or changed while rpt_ready was low", held_data));
+      if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
+        words_accepted++;
+        command_accepted(cmd_data);
+        progress = 1'b1;
+      end
+      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+        report_received(rpt_data);
+        progress = 1'b1;
+      end
+      holding = (rpt_valid === 1'b1 && rpt_ready !== 1'b1);
+      held_data = rpt_data;
+    end
+
+    if (waiting_on_design > 0 && !progress)
+      stall_cycles++;
+    else
+      stall_cycles = 0;
+    if (stall_cycles > STALL_LIMIT)
+      fail($sformatf("no command word or report moved for %0d cycles", STALL_LIMIT));
+    if (cycle > watchdog_limit)
+      fail($sformatf("watchdog: the run took over %0d cycles", watchdog_limit));
+  end
+
+  // Outputs clear as soon as the core reset is asserted
+  always @(negedge rst_core_n) begin
+    #0.5;
+    if (reset_acted && (cmd_ready !== 1'b0 || rpt_valid !== 1'b0))
+      fail("cmd_ready or rpt_valid still high after the core reset was asserted");
+  end
+
+  // Commands
+
+  // The sender works on falling edges and learns of a transfer from the monitor, because a
+  // process resumed by a rising edge may already see the design's new register values.
+  task automatic place_word(input logic [31:0] word);
+    offer_mark = words_accepted;
+    cmd_valid <= 1'b1;
+    cmd_data <= word;
+  endtask
+
+  // Waits until the placed word is taken, or withdrawn by abort_words
+  task automatic offer_word();
+    waiting_on_design++;
+    do
+      @(negedge clk_core);
+    while (words_accepted == offer_mark && !abort_words);
+    waiting_on_design--;
+    cmd_valid <= 1'b0;
+    cmd_data <= $urandom;
+  endtask
+
+  task automatic send_word(input logic [31:0] word);
+    if (abort_words)
+      return;
+    if (command_gaps && $urandom_range(0, 2) == 0) begin
+      cmd_valid <= 1'b0;
+      repeat ($urandom_range(1, 5)) @(negedge clk_core);
+    end
+    place_word(word);
+    offer_word();
+  endtask
+
+  task automatic send_config(input logic [7:0] address, input logic [30:0] value);
+    send_word(header(OP_CONFIG, address));
+    send_word(payload(value));
+  endtask
+
+  task automatic send_context(input logic [5:0] user, input logic [24:0] x, input logic [24:0] y,
+                              input logic [13:0] window);
+    send_word(header(OP_CONTEXT, {2'b00, user}));
+    send_word(payload({6'd0, x}));
+    send_word(payload({6'd0, y}));
+    send_word(payload({17'd0, window}));
+  endtask
+
+  task automatic send_search(input logic [5:0] user);
+    send_word(header(OP_SEARCH, {2'b00, user}));
+  endtask
+
+  function automatic logic [24:0] random_state();
+    return 25'($urandom) | 25'd1;
+  endfunction
+
+  // Waits
+
+  task automatic wait_samples(input int count);
+    while (samples_sent < count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_chips(input int count);
+    wait_samples(2 * count);
+  endtask
+
+  task automatic wait_case_reports(input int count);
+    waiting_on_design++;
+    while (case_reports < count)
+      @(posedge clk_core);
+    waiting_on_design--;
+  endtask
+
+  // Returns the log index of the DONE report of a search
+  task automatic wait_done(input int number, input int limit, output int index);
+    longint unsigned start;
+    start = cycle;
+    while (!done_seen.exists(number)) begin
+      @(posedge clk_core);
+      if (cycle - start > longint'(limit))
+        fail($sformatf("no DONE report for search %0d within %0d cycles", number, limit));
+    end
+    index = -1;
+    for (int i = log_data.size() - 1; i >= 0 && index < 0; i--) begin
+      if (report_type(log_data[i]) == RPT_DONE && done_number(log_data[i]) == number)
+        index = i;
+    end
+  endtask
+
+  // Waits until no report has come for a number of cycles
+  task automatic wait_quiet(input int quiet);
+    longint unsigned start;
+    start = cycle;
+    do
+      @(negedge clk_core);
+    while (cycle - (last_report_cycle > start ? last_report_cycle : start) < longint'(quiet) || rpt_valid === 1'b1);
+  endtask
+
+  task automatic check_searches_retired();
+    if (done_count != searches_decoded)
+      fail($sformatf("%0d SEARCH packets but %0d DONE reports", searches_decoded, done_count));
+  endtask
+
+  // Cases
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      fail({"cannot read ", path});
+    else
+      $fclose(handle);
+  endtask
+
+  task automatic read_commands(input string name);
+    string path;
+    path = {"tests/cases/", name, ".cmd"};
+    require_file(path);
+    for (int i = 0; i < COMMAND_RECORDS; i++)
+      commands[i] = '0;
+    $readmemh(path, commands);
+    if (commands[0][39:32] != 8'h06 || commands[0][31:0] > SAMPLE_LINES)
+      fail({path, " does not begin with the number of sample lines"});
+  endtask
+
+  // Only while the sample domain is in reset, so the driver restarts at line 0
+  task automatic load_stream(input string name);
+    string path;
+    read_commands(name);
+    path = {"tests/cases/", name, ".smp"};
+    require_file(path);
+    for (int i = 0; i < SAMPLE_LINES; i++)
+      stream[i] = '0;
+    $readmemh(path, stream);
+    stream_lines = int'(commands[0][31:0]);
+    stream_free = 1'b0;
+  endtask
+
+  task automatic load_records(input string name);
+    string path;
+    int line;
+    logic [31:0] word;
+    read_commands(name);
+    path = {"tests/cases/", name, ".rpt"};
+    require_file(path);
+    for (int i = 0; i < REPORT_LINES; i++)
+      expected[i] = REPORT_END;
+    $readmemh(path, expected);
+
+    expect_search.delete();
+    expect_track.delete();
+    expect_event.delete();
+    line = 0;
+    while (line < REPORT_LINES && expected[line] !== REPORT_END) begin
+      case (report_type(expected[line]))
+        RPT_PEAK, RPT_DONE: expect_search.push_back(expected[line]);
+        RPT_TRACK:          expect_track.push_back(expected[line]);
+        RPT_EVENT:          expect_event.push_back(expected[line]);
+        default:            fail($sformatf("%s line %0d holds no report", path, line + 1));
+      endcase
+      line++;
+    end
+    if (line == REPORT_LINES)
+      fail({path, " has no end line"});
+
+    for (int user = 0; user < 64; user++)
+      case_user[user] = 1'b0;
+    for (int i = 1; i < COMMAND_RECORDS && commands[i][39:32] != 8'h00; i++) begin
+      word = commands[i][31:0];
+      if (commands[i][39:32] == 8'h01 && word[31] && (word[30:27] == OP_CONTEXT || word[30:27] == OP_SEARCH))
+        case_user[word[5:0]] = 1'b1;
+    end
+  endtask
+
+  // The n-th highest user that the loaded case leaves alone
+  function automatic logic [5:0] free_user(input int n);
+    int found;
+    found = 0;
+    for (int user = 63; user >= 0; user--) begin
+      if (!case_user[user]) begin
+        if (found == n)
+          return 6'(user);
+        found++;
+      end
+    end
+    return 6'(63 - n);
+  endfunction
+
+  // The n-th lowest user of the loaded case, or n if it has fewer
+  function automatic logic [5:0] used_user(input int n);
+    int found;
+    found = 0;
+    for (int user = 0; user < 64; user++) begin
+      if (case_user[user]) begin
+        if (found == n)
+          return 6'(user);
+        found++;
+      end
+    end
+    return 6'(n);
+  endfunction
+
+  task automatic start_case(input int offset, input int allowance);
+    search_offset = offset;
+    event_allowance = allowance;
+    case_reports = 0;
+    case_active = 1'b1;
+  endtask
+
+  task automatic play_records();
+    logic [7:0]  opcode;
+    logic [31:0] argument;
+    bit          done;
+    done = 1'b0;
+    for (int index = 1; index < COMMAND_RECORDS && !done; index++) begin
+      opcode = commands[index][39:32];
+      argument = commands[index][31:0];
+      case (opcode)
+        8'h00: done = 1'b1;
+        8'h01: send_word(argument);
+        8'h02: begin
+          if (int'(argument) > stream_lines)
+            fail($sformatf("record %0d waits for more samples than the case holds", index + 1));
+          wait_samples(int'(argument));
+        end
+        8'h03: wait_case_reports(int'(argument));
+        8'h04: repeat (argument) @(posedge clk_core);
+        8'h05: begin
+          if (argument == 0)
+            fail($sformatf("record %0d sets a zero sample pace", index + 1));
+          sample_pace = int'(argument);
+        end
+        default: fail($sformatf("record %0d has unknown opcode %02h", index + 1, opcode));
+      endcase
+    end
+  endtask
+
+  task automatic finish_case();
+    waiting_on_design++;
+    while (expect_search.size() + expect_track.size() + expect_event.size() > 0)
+      @(posedge clk_core);
+    waiting_on_design--;
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    check_searches_retired();
+    case_active = 1'b0;
+  endtask
+
+  // Resets
+
+  // Both resets, sample domain released first so that the core never sees it in reset
+  task automatic power_on(input string name);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_sample_n = 1'b0;
+    cmd_valid <= 1'b0;
+    if (name != "") begin
+      load_stream(name);
+      load_records(name);
+    end else begin
+      stream_lines = 0;
+      stream_free = 1'b1;
+    end
+    repeat (4) @(posedge clk_sample);
+    @(negedge clk_sample);
+    rst_sample_n = 1'b1;
+    repeat (6) @(posedge clk_sample);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Both resets at their minimum length, placed a number of sample cycles after a chip word
+  // enters the design and at a fraction of a core cycle, so that successive calls land in
+  // each cycle of the chip-count transfer and at each core phase.
+  task automatic placed_resets(input int place, input string next_case, input bit access);
+    @(chip_driven);
+    @(posedge clk_sample);
+    repeat (place) @(posedge clk_sample);
+
+    // Clock edges fall on even picoseconds, so an odd offset keeps the resets off every edge
+    #(0.601 + place * 1.084);
+    rst_core_n = 1'b0;
+    rst_sample_n = 1'b0;
+    if (next_case != "") begin
+      load_stream(next_case);
+      load_records(next_case);
+      start_case(0, 1);
+    end
+    fork
+      begin
+        #(2.0 * core_period);
+        rst_core_n = 1'b1;
+        if (access) begin
+          place_word(header(OP_CONFIG, UNUSED_ADDRESS));
+          offer_word();
+        end
+      end
+      begin
+        #(2.0 * sample_period);
+        rst_sample_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Random traffic
+
+  function automatic logic [13:0] random_window();
+    if ($urandom_range(0, 3) == 0)
+      return 14'($urandom);
+    return window_behind(PASS_SPAN + 20 + $urandom_range(0, 350));
+  endfunction
+
+  task automatic command_error();
+    case ($urandom_range(0, 2))
+      0: send_word(payload(31'($urandom)));
+      1: send_word(header(4'($urandom_range(4, 15)), 8'($urandom)));
+      default: begin
+        send_word(header(OP_CONTEXT, 8'($urandom_range(0, 7))));
+        send_word(payload(31'($urandom)));
+      end
+    endcase
+  endtask
+
+  task automatic random_traffic();
+    int choice;
+    traffic_idle = 1'b0;
+    while (traffic_on) begin
+      if (config_stale) begin
+        config_stale = 1'b0;
+        send_config(8'h02, 31'($urandom_range(300, 3000)));
+      end
+      choice = $urandom_range(0, 99);
+      if (choice < 8)
+        case ($urandom_range(0, 3))
+          0: send_config(8'h00, 31'($urandom_range(0, 1 << 20)));
+          1: send_config(8'h01, 31'($urandom_range(0, 15)));
+          2: send_config(8'h02, 31'($urandom_range(300, 3000)));
+          default: send_config(UNUSED_ADDRESS, 31'($urandom));
+        endcase
+      else if (choice < 35)
+        send_context(6'($urandom_range(0, 7)), random_state(), random_state(), random_window());
+      else if (choice < 65)
+        send_search(6'($urandom_range(0, 7)));
+      else if (choice < 72)
+        command_error();
+      else if (choice < 80)
+        sample_pace = $urandom_range(1, 4);
+      else
+        repeat ($urandom_range(20, 400)) @(posedge clk_core);
+    end
+    cmd_valid <= 1'b0;
+    traffic_idle = 1'b1;
+  endtask
+
+  // Runs
+
+  task automatic run_case(input string name);
+    power_on(name);
+    start_case(0, 0);
+    play_records();
+    finish_case();
+  endtask
+
+  // Search time from the sustained part of the run: successive DONE reports of searches that
+  // were queued before the previous one finished, with no tracking slot in between.
+  task automatic report_search_time();
+    longint unsigned total;
+    longint unsigned interval;
+    int intervals;
+    int passes;
+    int number;
+    int previous_number;
+    longint unsigned previous_cycle;
+    bit previous_clean;
+    bit tracked;
+    total = 0;
+    intervals = 0;
+    passes = 0;
+    previous_clean = 1'b0;
+    previous_number = -1;
+    previous_cycle = 0;
+    tracked = 1'b0;
+    for (int i = 0; i < log_data.size(); i++) begin
+      if (report_type(log_data[i]) == RPT_TRACK)
+        tracked = 1'b1;
+      if (report_type(log_data[i]) == RPT_DONE) begin
+        number = done_number(log_data[i]);
+        if (done_status(log_data[i]) == ST_DONE) begin
+          passes = done_passes(log_data[i]);
+          if (previous_clean && !tracked && number == previous_number + 1 &&
+              search_cycle[number] < previous_cycle) begin
+            interval = log_cycle[i] - previous_cycle;
+            if (interval < longint'(passes * PASS_CHIPS))
+              fail($sformatf("searches %0d and %0d finished %0d cycles apart, under %0d passes of %0d cycles",
+                             previous_number, number, interval, passes, PASS_CHIPS));
+            total += interval;
+            intervals++;
+          end
+        end
+        previous_clean = (done_status(log_data[i]) == ST_DONE);
+        previous_number = number;
+        previous_cycle = log_cycle[i];
+        tracked = 1'b0;
+      end
+    end
+    if (finished)
+      return;
+    if (intervals < 2)
+      fail($sformatf("the workload gave %0d back-to-back search intervals, at least 2 are needed", intervals));
+    if (total % intervals == 0)
+      $display("FIGURE search_cycles %0d", total / intervals);
+    else
+      $display("FIGURE search_cycles %0d.%02d", total / intervals, (total % intervals) * 100 / intervals);
+    $display("FIGURE search_passes %0d", passes);
+    $display("search time measured over %0d intervals", intervals);
+  endtask
+
+  task automatic run_workload();
+    watchdog_limit = 1500000;
+    run_case("workload");
+    report_search_time();
+  endtask
+
+  task automatic run_track();
+    int later;
+    int earlier;
+    watchdog_limit = 1500000;
+    run_case("track");
+    later = 0;
+    earlier = 0;
+    foreach (log_data[i]) begin
+      if (report_type(log_data[i]) == RPT_TRACK && track_status(log_data[i]) == ST_DONE) begin
+        if (track_move(log_data[i]) == 2'd1)
+          later++;
+        if (track_move(log_data[i]) == 2'd3)
+          earlier++;
+      end
+    end
+    $display("fingers moved %0d times later and %0d times earlier", later, earlier);
+    if (later == 0 || earlier == 0)
+      fail("the track case did not move fingers in both directions");
+  endtask
+
+  // After the second reset a stray payload word comes first, which must be dropped unreported
+  task automatic run_cases();
+    watchdog_limit = 2000000;
+    run_case("order");
+    power_on("peaks");
+    send_word(payload(31'h1234_5678));
+    start_case(0, 0);
+    play_records();
+    finish_case();
+    run_case("fullscale");
+  endtask
+
+  task automatic long_stretch();
+    do
+      @(negedge clk_core);
+    while (rpt_valid !== 1'b1 || report_type(rpt_data) != RPT_PEAK);
+    ready_mode = READY_LOW;
+    repeat (3000) @(posedge clk_core);
+    ready_mode = READY_TOGGLE;
+    repeat (400) @(posedge clk_core);
+    ready_mode = READY_HIGH;
+    stretch_done = 1'b1;
+  endtask
+
+  // Backpressure delays searches only, so the reports must not change. The order case's
+  // stream ends before the writer could reach any of its windows, however long the stall.
+  task automatic run_backpressure();
+    watchdog_limit = 1500000;
+    power_on("order");
+    command_gaps = 1'b1;
+    ready_mode = READY_TOGGLE;
+    fork
+      long_stretch();
+    join_none
+    start_case(0, 0);
+    play_records();
+    finish_case();
+    if (!stretch_done)
+      fail("the case ended before rpt_ready was held low");
+  endtask
+
+  // Core reset alone while a search runs and a CONTEXT packet is cut short. The case's user
+  // gets fingers in an earlier sample epoch, which the core reset must clear: the case would
+  // otherwise see tracking slots. Reports of the searches before the reset are lost with it.
+  task automatic run_core_reset();
+    logic [5:0] user;
+    logic [5:0] other_user;
+    int index;
+    watchdog_limit = 1500000;
+    load_records("reset_after");
+    user = used_user(0);
+    other_user = free_user(0);
+    power_on("");
+
+    // Fingers for the case's user
+    sample_pace = 1;
+    send_context(user, random_state(), random_state(), 14'd0);
+    send_search(user);
+    wait_done(0, 3 * PASSES * PASS_CHIPS + 20000, index);
+    if (done_status(log_data[index]) != ST_DONE || done_peaks(log_data[index]) == 0)
+      fail($sformatf("DONE %016h: the search before the resets gave no finger", log_data[index]));
+
+    // The case's stream from chip 0, in a new epoch
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    load_stream("reset_after");
+    #(2.0 * sample_period);
+    rst_sample_n = 1'b1;
+    while (epoch_count == 0)
+      @(posedge clk_core);
+
+    // Searches of another user, the first one running when the core reset comes. The stream
+    // is slowed so that the case later finds its window where it expects it.
+    send_context(other_user, random_state(), random_state(), 14'd0);
+    send_search(other_user);
+    send_search(other_user);
+    wait_chips(PASS_SPAN + 3);
+    sample_pace = 8;
+    repeat (700) @(posedge clk_core);
+
+    // Reset between two payload words, with the next word offered
+    send_word(header(OP_CONTEXT, {2'b00, other_user}));
+    send_word(payload({6'd0, random_state()}));
+    place_word(payload({6'd0, random_state()}));
+    load_records("reset_after");
+    start_case(0, 0);
+    rst_core_n = 1'b0;
+    #(2.0 * core_period);
+    rst_core_n = 1'b1;
+
+    // The controller restarts with the block: a header in the first cycle after the release
+    place_word(header(OP_CONFIG, UNUSED_ADDRESS));
+    offer_word();
+    send_word(payload(31'h7fff_ffff));
+
+    play_records();
+    finish_case();
+  endtask
+
+  // Sample reset alone in mid-search. The searches of the old epoch are retired in order, the
+  // running one and the queued ones with status 2; the exact split depends on timing.
+  task automatic run_sample_reset();
+    logic [5:0] users [3];
+    longint unsigned present;
+    int first;
+    int index;
+    int events;
+    int retired;
+    int event_index;
+    int retired_index;
+    bit after_retired;
+    watchdog_limit = 1500000;
+    load_records("reset_after");
+    for (int i = 0; i < 3; i++)
+      users[i] = free_user(i);
+    power_on("");
+
+    sample_pace = 1;
+    for (int i = 0; i < 3; i++)
+      send_context(users[i], random_state(), random_state(), 14'd0);
+    for (int i = 0; i < 3; i++)
+      send_search(users[i]);
+    wait_chips(PASS_SPAN + 3);
+    sample_pace = 4;
+    present = cycle;
+    while (cycle < present + longint'(PASSES * PASS_CHIPS / 2))
+      @(posedge clk_core);
+
+    first = log_data.size();
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    load_stream("reset_after");
+    #(2.0 * sample_period);
+    rst_sample_n = 1'b1;
+
+    for (int number = 0; number < 3; number++)
+      wait_done(number, 5000, index);
+    repeat (50) @(posedge clk_core);
+
+    events = 0;
+    retired = 0;
+    event_index = -1;
+    retired_index = -1;
+    after_retired = 1'b0;
+    for (int i = first; i < log_data.size(); i++) begin
+      case (report_type(log_data[i]))
+        RPT_EVENT: begin
+          if (log_data[i][59:56] != 4'd1)
+            fail($sformatf("EVENT %016h after the sample reset is not an epoch change", log_data[i]));
+          events++;
+          event_index = i;
+        end
+        RPT_DONE: begin
+          if (done_status(log_data[i]) == ST_EPOCH) begin
+            retired++;
+            after_retired = 1'b1;
+            if (retired_index < 0)
+              retired_index = i;
+          end else if (done_status(log_data[i]) == ST_DONE) begin
+            if (after_retired)
+              fail("a search completed after an earlier one was retired");
+          end else begin
+            fail($sformatf("DONE %016h after the sample reset has status %0d", log_data[i], done_status(log_data[i])));
+          end
+        end
+        RPT_TRACK:
+          fail($sformatf("TRACK %016h with no finger to track", log_data[i]));
+        default: ;
+      endcase
+    end
+    if (events != 1)
+      fail($sformatf("%0d epoch EVENT reports after one sample reset", events));
+    if (retired == 0)
+      fail("no search was retired by the sample reset");
+    if (event_index > retired_index)
+      fail("a search was retired before the epoch EVENT report");
+    check_searches_retired();
+
+    // Contexts of the old epoch are gone
+    send_search(users[0]);
+    wait_done(3, 2000, index);
+    if (done_status(log_data[index]) != ST_NO_CONTEXT)
+      fail($sformatf("DONE %016h: a search on a context of the old epoch was not refused", log_data[index]));
+
+    load_records("reset_after");
+    start_case(4, 0);
+    play_records();
+    finish_case();
+  endtask
+
+  // Both resets from a random state, swept across the chip-count transfer. Reports in flight
+  // are timing dependent, so only the port rules and the report checks apply until the case.
+  task automatic run_both_resets();
+    watchdog_limit = 1500000;
+    power_on("");
+    traffic_on = 1'b1;
+    abort_words = 1'b0;
+    ready_mode = READY_RANDOM;
+    command_gaps = 1'b1;
+    fork
+      random_traffic();
+    join_none
+
+    for (int place = 0; place < 8; place++) begin
+      repeat ($urandom_range(1500, 3000)) @(posedge clk_core);
+      if (place < 7) begin
+        placed_resets(place, "", 1'b0);
+      end else begin
+        traffic_on = 1'b0;
+        abort_words = 1'b1;
+        wait (traffic_idle);
+        abort_words = 1'b0;
+        ready_mode = READY_HIGH;
+        command_gaps = 1'b0;
+        sample_pace = 4;
+        placed_resets(place, "reset_after", 1'b1);
+      end
+    end
+
+    send_word(payload(31'h7fff_ffff));
+    play_records();
+    finish_case();
+  endtask
+
+  // A window overwritten before its search, and a stopped antenna that never fills one
+  task automatic run_windows();
+    logic [5:0] lost_user;
+    logic [5:0] stopped_user;
+    int number;
+    int index;
+    int stopped_chips;
+    longint unsigned issued;
+    watchdog_limit = 1500000;
+    run_case("window_late");
+    lost_user = free_user(0);
+    stopped_user = free_user(1);
+    stream_free = 1'b1;
+
+    sample_pace = 1;
+    // Just beyond the lost distance, allowing for the lag of the design's chip count
+    wait_chips(1300);
+    send_context(lost_user, random_state(), random_state(), window_behind(LOST_DISTANCE + 12));
+    number = searches_decoded;
+    send_search(lost_user);
+    wait_done(number, 600, index);
+    if (done_status(log_data[index]) != ST_LOST || done_passes(log_data[index]) != 0)
+      fail($sformatf("DONE %016h: a search on an overwritten window must end with status 1", log_data[index]));
+
+    send_config(8'h02, 31'd1500);
+    sample_pace = 2;
+    @(negedge clk_sample);
+    antenna_on = 4'b1011;
+    stopped_chips = samples_sent / 2;
+    wait_chips(stopped_chips + 500);
+    send_context(stopped_user, random_state(), random_state(), 14'(stopped_chips - 100) & 14'h3ffe);
+    number = searches_decoded;
+    send_search(stopped_user);
+    wait_done(number, 2500, index);
+    issued = search_cycle[number];
+    if (done_status(log_data[index]) != ST_TIMEOUT || done_passes(log_data[index]) != 0)
+      fail($sformatf("DONE %016h: a search held by a stopped antenna must end with status 3", log_data[index]));
+    if (log_cycle[index] < issued + 1500 || log_cycle[index] > issued + 1600)
+      fail($sformatf("search held by a stopped antenna timed out %0d cycles after its packet, WAIT_TIMEOUT is 1500",
+                     log_cycle[index] - issued));
+    antenna_on = 4'hf;
+    wait_quiet(500);
+    check_searches_retired();
+  endtask
+
+  // A search's assignment lands while a tracking slot of the same user is in flight: that
+  // slot's result is dropped with status 5, and the next result of the entry starts from the
+  // new assignment. The moment of assignment is not visible at the ports, so CONTEXT writes
+  // keep the user's tracking slots running back to back until the search reports DONE.
+  task automatic run_collision();
+    logic [5:0] user;
+    logic [24:0] x;
+    logic [24:0] y;
+    int index;
+    int first;
+    int assigned_bins [4];
+    int found;
+    int collisions;
+    int next;
+    watchdog_limit = 1000000;
+    user = 6'd5;
+    x = random_state();
+    y = random_state();
+    power_on("");
+    sample_pace = 1;
+    wait_chips(PASS_SPAN + 40);
+    sample_pace = 4;
+
+    // Fingers from a first search
+    send_context(user, x, y, window_behind(PASS_SPAN + 13));
+    send_search(user);
+    wait_done(0, 3 * PASSES * PASS_CHIPS + 10000, index);
+    if (done_status(log_data[index]) != ST_DONE || done_peaks(log_data[index]) < 4)
+      fail($sformatf("DONE %016h: the first search must give four fingers", log_data[index]));
+    first = index + 1;
+
+    // Second search with tracking slots around its assignment
+    send_context(user, x, y, window_behind(PASS_SPAN + 33));
+    send_search(user);
+    while (!done_seen.exists(1)) begin
+      repeat (500) @(posedge clk_core);
+      if (!done_seen.exists(1))
+        send_context(user, x, y, window_behind(650));
+    end
+    wait_done(1, 10, index);
+    if (done_status(log_data[index]) != ST_DONE || done_peaks(log_data[index]) < 4)
+      fail($sformatf("DONE %016h: the second search must give four fingers", log_data[index]));
+    found = 0;
+    for (int i = first; i < index; i++) begin
+      if (report_type(log_data[i]) == RPT_PEAK && int'(log_data[i][53:50]) < 4) begin
+        assigned_bins[int'(log_data[i][53:50])] = int'(log_data[i][47:40]);
+        found++;
+      end
+    end
+    if (found != 4)
+      fail("the PEAK reports of the second search were not found");
+
+    // One more slot per entry shows what the table holds
+    wait_quiet(2000);
+    send_context(user, x, y, window_behind(650));
+    wait_quiet(2000);
+
+    collisions = 0;
+    for (int i = first; i < log_data.size(); i++) begin
+      if (report_type(log_data[i]) == RPT_TRACK && track_status(log_data[i]) == ST_DROPPED) begin
+        if (report_user(log_data[i]) != user)
+          fail($sformatf("TRACK %016h dropped for a user that was not searched", log_data[i]));
+        collisions++;
+        next = -1;
+        for (int j = i + 1; j < log_data.size() && next < 0; j++) begin
+          if (report_type(log_data[j]) == RPT_TRACK && report_user(log_data[j]) == user &&
+              track_finger(log_data[j]) == track_finger(log_data[i]) && track_status(log_data[j]) == ST_DONE)
+            next = j;
+        end
+        if (next < 0)
+          fail($sformatf("no tracking result followed the dropped one of finger %0d", track_finger(log_data[i])));
+        if (track_position(log_data[next]) != 2 * assigned_bins[track_finger(log_data[i])] ||
+            track_accumulator(log_data[next]) > 1 || track_accumulator(log_data[next]) < -1 ||
+            track_move(log_data[next]) != 2'd0)
+          fail($sformatf("TRACK %016h: finger %0d does not hold the assignment at position %0d",
+                         log_data[next], track_finger(log_data[i]), 2 * assigned_bins[track_finger(log_data[i])]));
+      end
+    end
+    if (collisions == 0)
+      fail("no tracking result was dropped by the reassignment");
+    $display("%0d tracking results dropped by the reassignment", collisions);
+    check_searches_retired();
+  endtask
+
+  // Main
+
+  initial begin
+    string test;
+    int seed;
+
+    finished = 1'b0;
+    cycle = 0;
+    watchdog_limit = 2000000;
+    rst_core_n = 1'b1;
+    rst_sample_n = 1'b1;
+    cmd_valid = 1'b0;
+    cmd_data = '0;
+    rpt_ready = 1'b1;
+    smp_valid = 4'h0;
+    smp_i = '0;
+    smp_q = '0;
+    stream_lines = 0;
+    stream_free = 1'b0;
+    samples_sent = 0;
+    sample_pace = 4;
+    pace_count = 0;
+    release_edges = 0;
+    antenna_on = 4'hf;
+    command_gaps = 1'b0;
+    abort_words = 1'b0;
+    words_accepted = 0;
+    offer_mark = 0;
+    waiting_on_design = 0;
+    ready_mode = READY_HIGH;
+    core_release_edges = 0;
+    reset_edges = 0;
+    reset_acted = 1'b0;
+    holding = 1'b0;
+    held_data = '0;
+    stall_cycles = 0;
+    reset_fresh = 1'b1;
+    fresh_events = 0;
+    last_report_cycle = 0;
+    packet_open = 1'b0;
+    packet_opcode = '0;
+    payload_count = 0;
+    searches_decoded = 0;
+    done_count = 0;
+    epoch_count = 0;
+    peak_count = 0;
+    peak_user = '0;
+    case_active = 1'b0;
+    case_reports = 0;
+    search_offset = 0;
+    event_allowance = 0;
+    traffic_on = 1'b0;
+    traffic_idle = 1'b1;
+    config_stale = 1'b0;
+    stretch_done = 1'b0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    // The first assertion is an edge, so asynchronous resets act at once
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_sample_n = 1'b0;
+
+    if (test == "workload")
+      run_workload();
+    else if (test == "track")
+      run_track();
+    else if (test == "cases")
+      run_cases();
+    else if (test == "backpressure")
+      run_backpressure();
+    else if (test == "core_reset")
+      run_core_reset();
+    else if (test == "sample_reset")
+      run_sample_reset();
+    else if (test == "both_resets")
+      run_both_resets();
+    else if (test == "windows")
+      run_windows();
+    else if (test == "collision")
+      run_collision();
+    else
+      fail({"unknown run ", test});
+
+    pass();
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+#!/bin/sh
+# Builds the testbenches with Verilator and runs every run; "top" or "chipbuf" limits it to one bench
+
+set -u
+cd "$(dirname "$0")/.."
+
+which="${1:-all}"
+build=build/tb
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+period=8.680
+
+# The kit's SRAM views simulate only with FUNCTIONAL set; the 2P core is the ideal one.
+models="$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $cells/sg13g2_udp.v"
+flags="--binary --timing -j 4 --build-jobs 4 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
+search="-y rtl -y $sram -v $cells/sg13g2_stdcell.v +libext+.sv+.v"
+
+top_runs="test=workload test=track test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
+test=both_resets,seed=3 test=windows test=collision"
+
+mkdir -p $build
+failed=0
+
+build() {
+  name=$1
+  shift
+  echo "building $name"
+  if ! verilator $flags $search --top-module $name -Mdir $build/$name rtl/mps_pkg.sv "$@" $models \
+      > $build/$name.build.log 2>&1; then
+    echo "  build failed, see $build/$name.build.log"
+    grep -m 10 "%Error" $build/$name.build.log
+    failed=1
+    return 1
+  fi
+}
+
+run() {
+  bench=$1
+  label=$2
+  log=$build/run.$label.log
+  start=$(date +%s.%N)
+  $build/$bench/V$bench $(echo "+$label" | sed 's/,/ +/g') +period_ns=$period > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -1)
+  figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if grep -q "BENCH FAIL" "$log"; then
+    verdict=$(grep -m 1 "BENCH FAIL" "$log")
+  fi
+  if [ "$verdict" != "BENCH PASS" ]; then
+    failed=1
+  fi
+  printf '%-26s %6.2f s  %s  %s\n' "$label" "$seconds" "$verdict" "$figures"
+}
+
+if [ "$which" = all ] || [ "$which" = top ]; then
+  if build mps_tb tb/mps_tb.sv; then
+    for label in $top_runs; do
+      run mps_tb "$label"
+    done
+  fi
+fi
+
+if [ "$which" = all ] || [ "$which" = chipbuf ]; then
+  if build mps_chipbuf_tb tb/mps_chipbuf_tb.sv; then
+    run mps_chipbuf_tb test=chipbuf
+  fi
+fi
+
+exit $failed
