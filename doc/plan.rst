@@ -31,8 +31,12 @@ through ``mps_sync``, and the reset synchronizers. No clock is divided.
 
 Each reset is asserted asynchronously and released by a two-stage
 ``mps_reset_sync`` in the top and one more release register in each slice,
-so the top and all slices leave reset in the same cycle. ``test_mode``
-bypasses all of these registers, and none of them is in a scan chain.
+so the top and all slices leave reset in the same cycle. The top's sample
+input registers have a release register of their own and leave reset with
+the slices. Released one edge earlier, they would pass the sample of the
+third edge after the release, which the interface says must be dropped.
+``test_mode`` bypasses all of these registers, and none of them is in a scan
+chain.
 
 Slice
 -----
@@ -280,7 +284,7 @@ Top-level registers
 ============================ ============ =========================================
 registers                    clock        reset
 ============================ ============ =========================================
-sample inputs (one stage)    clk_sample   synchronized sample reset
+sample inputs (one stage)    clk_sample   sample reset, one more release register
 ``res_*`` inputs per slice   clk_core     synchronized core reset
 ``sts_*`` inputs per slice   clk_core     synchronized core reset (in the scheduler)
 ``ctl_*`` outputs            clk_core     synchronized core reset (in the scheduler)
@@ -327,6 +331,14 @@ are counted on any slice's valid, and a cycle in which the four valids
 disagree marks the stream with a lockstep error. The search then ends with
 DONE status 6, no PEAK report and no assignment, in its turn behind the
 searches before it. ``rd_done`` follows the 256th bin by one cycle.
+
+The slice read-out gives way to the first-dump writes of a pass that follows
+the search's last pass, so a stream lasts 256 cycles when no pass follows and
+up to 256 + ``HYP_PER_PASS`` when one does. The adder therefore hands the
+finished stream to the selector only when 256 + ``HYP_PER_PASS`` cycles have
+passed since its first bin. The first bin comes a fixed time after the last
+pass, so the DONE report does too, as the interface requires. Without the
+hold, the last search of a run would report ``HYP_PER_PASS`` cycles early.
 
 ``u_cprofile`` has one port, shared by the stream writes and the selector.
 A stream write always goes first, because the slices cannot be held. In

@@ -4,7 +4,11 @@
 // whose four valids disagree in any cycle is still written, but its record
 // carries the lockstep error. The port is shared with peak selection, and a
 // stream write always takes it first because the slices cannot be stalled.
-module mps_profile_sum (
+// The record goes to peak selection a fixed time after the stream's first
+// bin, so that the DONE report keeps a fixed delay from the last pass.
+module mps_profile_sum
+  import mps_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -46,6 +50,44 @@ module mps_profile_sum (
 
   assign stream_bin = stream_active_q && (res_bin_valid != 4'b0000);
   assign stream_last = stream_bin && (bin_count_q == 8'd255);
+
+  // Read-out span. The slice read-out gives way to the first-dump writes of a
+  // following pass, so its last bin comes up to HYP_PER_PASS cycles late. The
+  // record waits for the longest span, counted from the first bin, so that
+  // peak selection starts at the same time whether or not a pass follows.
+  localparam logic [8:0] SPAN_LAST = 9'(255 + HYP_PER_PASS);
+
+  logic       span_running_q;
+  logic [8:0] span_count_q;
+  logic       span_full;
+  logic       stream_over_q;
+  logic       record_due;
+
+  assign span_full = span_running_q && (span_count_q == SPAN_LAST);
+  assign record_due = span_full && (stream_last || stream_over_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      span_running_q <= 1'b0;
+      span_count_q <= '0;
+      stream_over_q <= 1'b0;
+    end else if (rd_start) begin
+      span_running_q <= 1'b0;
+      span_count_q <= '0;
+      stream_over_q <= 1'b0;
+    end else begin
+      if (stream_bin && (bin_count_q == 8'd0) && !span_running_q) begin
+        span_running_q <= 1'b1;
+        span_count_q <= 9'd1;
+      end else if (span_running_q && !span_full) begin
+        span_count_q <= span_count_q + 9'd1;
+      end
+      if (record_due)
+        stream_over_q <= 1'b0;
+      else if (stream_last)
+        stream_over_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,7 +139,7 @@ module mps_profile_sum (
       sum_last_q <= 1'b0;
     end else begin
       sum_valid_q <= stream_bin;
-      sum_last_q <= stream_last;
+      sum_last_q <= record_due;
     end
   end
 
@@ -203,8 +245,8 @@ module mps_profile_sum (
     if (!rst_n)
       rd_free <= 1'b0;
     else
-      rd_free <= !rd_start && !stream_active_q && !sum_valid_q && !prof_valid &&
-                 !half_busy_q[write_half_q];
+      rd_free <= !rd_start && !stream_active_q && !sum_valid_q && !stream_over_q &&
+                 !sum_last_q && !prof_valid && !half_busy_q[write_half_q];
   end
 
 endmodule

@@ -48,13 +48,27 @@ module mps_top (
     .rst_out_n (rst_sample_sync_n)
   );
 
+  // The sample input registers leave reset one edge after the synchronizer, together with the
+  // slices' release registers. Released with the synchronizer, they would pass the sample of
+  // the third edge after the release, which the slices would write as half 0 of chip 0.
+  logic rst_sample_input_n;
+
+  mps_reset_sync #(
+    .STAGES (1)
+  ) u_rst_sample_input_release (
+    .clk       (clk_sample),
+    .rst_in_n  (rst_sample_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sample_input_n)
+  );
+
   // sample input registers
   logic [3:0]  sample_valid;
   logic [31:0] sample_i;
   logic [31:0] sample_q;
 
-  always_ff @(posedge clk_sample or negedge rst_sample_sync_n) begin
-    if (!rst_sample_sync_n) begin
+  always_ff @(posedge clk_sample or negedge rst_sample_input_n) begin
+    if (!rst_sample_input_n) begin
       sample_valid <= '0;
       sample_i <= '0;
       sample_q <= '0;

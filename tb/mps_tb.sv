@@ -534,7 +534,11 @@ module mps_tb;
 
   // The sender works on falling edges and learns of a transfer from the monitor, because a
   // process resumed by a rising edge may already see the design's new register values.
+  // A caller resumed by a rising edge waits for the falling edge first, because a word placed
+  // at the rising edge races the monitor against the design for that edge.
   task automatic place_word(input logic [31:0] word);
+    if (clk_core === 1'b1)
+      @(negedge clk_core);
     offer_mark = words_accepted;
     cmd_valid <= 1'b1;
     cmd_data <= word;
