@@ -70,7 +70,8 @@
       "+test=sample_reset",
       "+test=both_resets +seed=3",
       "+test=windows",
-      "+test=collision"
+      "+test=collision",
+      "+test=track_epoch"
     ]
   },
   "spec": "doc/interface.rst",

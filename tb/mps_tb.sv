@@ -17,6 +17,10 @@ module mps_tb;
   // No register sits at this address, so a write there must change nothing
   localparam logic [7:0] UNUSED_ADDRESS = 8'h80;
 
+  // WAIT_TIMEOUT during the epoch trials, and the span of reset placements in core cycles
+  localparam int EPOCH_TIMEOUT = 400;
+  localparam int EPOCH_OFFSETS = 64;
+
   localparam int READY_HIGH = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_LOW = 2;
@@ -974,45 +978,74 @@ module mps_tb;
       fail("the track case did not move fingers in both directions");
   endtask
 
+  // The threshold is taken when a selection starts, so raising it once the last search of a
+  // case has sent its first PEAK report must leave that search's peaks as they are.
+  task automatic late_threshold(input int searches);
+    int mark;
+    bit found;
+    wait (searches_decoded == searches);
+    mark = log_data.size();
+    found = 1'b0;
+    while (!found) begin
+      @(posedge clk_core);
+      for (int i = mark; i < log_data.size(); i++)
+        found |= report_type(log_data[i]) == RPT_PEAK;
+    end
+    send_config(8'h00, 31'h7fff_ffff);
+  endtask
+
   // After the second reset a stray payload word comes first, which must be dropped unreported
   task automatic run_cases();
-    watchdog_limit = 2000000;
+    watchdog_limit = 2500000;
     run_case("order");
     power_on("peaks");
     send_word(payload(31'h1234_5678));
     start_case(0, 0);
+    fork
+      late_threshold(3);
+    join_none
     play_records();
     finish_case();
     run_case("fullscale");
+    run_case("spread");
   endtask
 
-  task automatic long_stretch();
+  task automatic long_stretch(input int low_cycles);
     do
       @(negedge clk_core);
     while (rpt_valid !== 1'b1 || report_type(rpt_data) != RPT_PEAK);
     ready_mode = READY_LOW;
-    repeat (3000) @(posedge clk_core);
+    repeat (low_cycles) @(posedge clk_core);
     ready_mode = READY_TOGGLE;
     repeat (400) @(posedge clk_core);
     ready_mode = READY_HIGH;
     stretch_done = 1'b1;
   endtask
 
-  // Backpressure delays searches only, so the reports must not change. The order case's
-  // stream ends before the writer could reach any of its windows, however long the stall.
-  task automatic run_backpressure();
-    watchdog_limit = 1500000;
-    power_on("order");
-    command_gaps = 1'b1;
+  task automatic stalled_case(input string name, input int low_cycles);
+    power_on(name);
+    stretch_done = 1'b0;
     ready_mode = READY_TOGGLE;
     fork
-      long_stretch();
+      long_stretch(low_cycles);
     join_none
     start_case(0, 0);
     play_records();
     finish_case();
     if (!stretch_done)
-      fail("the case ended before rpt_ready was held low");
+      fail({"the ", name, " case ended before rpt_ready was held low"});
+  endtask
+
+  // Backpressure delays searches only, so the reports must not change. The streams of both
+  // cases end before the writer could reach a window that is still to be read, however long
+  // the stall. In the spread case rpt_ready stays low from the first PEAK report of user 34
+  // until the profile of user 35 has been summed, so a second profile waits behind a
+  // selection that is still reporting.
+  task automatic run_backpressure();
+    watchdog_limit = 1500000;
+    command_gaps = 1'b1;
+    stalled_case("order", 3000);
+    stalled_case("spread", 20000);
   endtask
 
   // Core reset alone while a search runs and a CONTEXT packet is cut short. The case's user
@@ -1327,6 +1360,67 @@ module mps_tb;
     check_searches_retired();
   endtask
 
+  // Sample resets placed across the start of a tracking slot, two core cycles apart from one
+  // trial to the next. The slot's window lies far ahead in either epoch, so the slot can only
+  // wait, and the epoch change must drop it without a report wherever it has got to. The
+  // fingers stay in the table across the resets, so one search serves every trial.
+  task automatic run_track_epoch();
+    logic [5:0] user;
+    int index;
+    int events;
+    int mark;
+    int tracked;
+    watchdog_limit = 1000000;
+    user = 6'd13;
+    power_on("");
+    sample_pace = 1;
+    wait_chips(PASS_SPAN + 40);
+    sample_pace = 4;
+
+    send_context(user, random_state(), random_state(), window_behind(PASS_SPAN + 13));
+    send_search(user);
+    wait_done(0, 3 * PASSES * PASS_CHIPS + 10000, index);
+    if (done_status(log_data[index]) != ST_DONE || done_peaks(log_data[index]) < 4)
+      fail($sformatf("DONE %016h: the search must give four fingers", log_data[index]));
+    wait_quiet(500);
+    send_config(8'h02, 31'(EPOCH_TIMEOUT));
+
+    for (int offset = 0; offset < EPOCH_OFFSETS; offset += 2) begin
+      mark = log_data.size();
+      events = epoch_count;
+      send_context(user, random_state(), random_state(), window_behind(-6000));  // 6,000 chips ahead
+      repeat (offset) @(negedge clk_core);
+      rst_sample_n = 1'b0;
+      #(2.0 * sample_period);
+      rst_sample_n = 1'b1;
+      while (epoch_count == events)
+        @(posedge clk_core);
+      repeat (EPOCH_TIMEOUT + 300) @(posedge clk_core);
+      for (int i = mark; i < log_data.size(); i++) begin
+        if (report_type(log_data[i]) == RPT_TRACK)
+          fail($sformatf("TRACK %016h from a slot that the sample reset at offset %0d must have dropped",
+                         log_data[i], offset));
+      end
+    end
+
+    // With a window that is present, every finger reports again
+    sample_pace = 1;
+    wait_chips(600);
+    mark = log_data.size();
+    send_context(user, random_state(), random_state(), window_behind(400));
+    tracked = 0;
+    for (int wait_cycles = 0; tracked < 4 && wait_cycles < 5000; wait_cycles++) begin
+      @(posedge clk_core);
+      tracked = 0;
+      for (int i = mark; i < log_data.size(); i++)
+        tracked += (report_type(log_data[i]) == RPT_TRACK && track_status(log_data[i]) == ST_DONE);
+    end
+    if (tracked != 4)
+      fail($sformatf("%0d tracking results after the last context, expected 4", tracked));
+    wait_quiet(500);
+    check_searches_retired();
+  endtask
+
   // Main
 
   initial begin
@@ -1411,6 +1505,8 @@ module mps_tb;
       run_windows();
     else if (test == "collision")
       run_collision();
+    else if (test == "track_epoch")
+      run_track_epoch();
     else
       fail({"unknown run ", test});
 

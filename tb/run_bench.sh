@@ -16,7 +16,7 @@ flags="--binary --timing -j 4 --build-jobs 4 +define+FUNCTIONAL -Wno-fatal -Wno-
 search="-y rtl -y $sram -v $cells/sg13g2_stdcell.v +libext+.sv+.v"
 
 top_runs="test=workload test=track test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
-test=both_resets,seed=3 test=windows test=collision"
+test=both_resets,seed=3 test=windows test=collision test=track_epoch"
 
 mkdir -p $build
 failed=0

@@ -336,6 +336,9 @@ class Case:
     def wait_chips(self, chips):
         self.records.append((REC_WAIT_SAMPLES, 2 * chips))
 
+    def wait_cycles(self, cycles):
+        self.records.append((REC_WAIT_CYCLES, cycles))
+
     def wait_reports(self):
         self.model.settle()
         self.script.append(("settle",))
@@ -657,6 +660,68 @@ def case_reset_after():
     return case
 
 
+def residue_bins(parity, hypotheses_per_pass):
+    """Bins of one parity, one for every correlator index of that parity, spread over the passes."""
+    count = mm.passes(hypotheses_per_pass)
+    residues = list(range(parity, hypotheses_per_pass, 2))[:mm.PEAKS_MAX]
+    bins = []
+    for index, residue in enumerate(residues):
+        hypothesis = residue + hypotheses_per_pass * (index % count)
+        bins.append(hypothesis if hypothesis < mm.HYPOTHESES else residue)
+    return sorted(bins)
+
+
+def case_spread():
+    """Users 2u and 2u+1 with sixteen paths each, so that together their peaks fall on every
+    correlator of the pass on every antenna.
+
+    Even bins come from paths at whole-chip delays and odd bins from paths at odd half-chip
+    delays. The two users transmit at different times and the stream has no noise, so in each
+    user's part of the stream the two samples that a path bin and its upper neighbour read are
+    equal, and the tie puts the peak on the path bin itself.
+    """
+    rng = np.random.RandomState(0x5B2E)
+    hyp = mm.hyp_per_pass()
+    first = 64
+    second = first + 1024
+    users = []
+    for index, parity, window in ((34, 0, first), (35, 1, second)):
+        paths = [Path(2 * h, gains(rng, 12, 16)) for h in residue_bins(parity, hyp)]
+        users.append(make_user(rng, index, window, paths, active=(window - 4, window + 515)))
+    lines = lines_for(second + WINDOW_REACH)
+    stream = synthesize(users, lines, 0.0, 0)
+    floor, path_values = threshold_between(stream, [(users[0], first), (users[1], second)])
+    threshold = int(floor * 1.5)
+    assert threshold < path_values[0] // 2, "paths too weak for the threshold"
+
+    # Both contexts go before either search, so a context address that loses its lowest bit
+    # gives one user the other's window. The second context of user 34 comes during that
+    # user's last pass, while the next search's first pass waits for its window, and must
+    # lose its permissions to the assignment that follows.
+    case = Case("spread", stream, 2)
+    case.config(mm.DET_THRESHOLD, threshold)
+    case.wait_chips(first + 560)
+    case.context(users[0], first)
+    case.context(users[1], second)
+    case.search(users[0])
+    case.search(users[1])
+    case.wait_cycles(PASS_CYCLES * (mm.passes(hyp) - 1) + PASS_CYCLES // 4)
+    case.context(users[0], first)
+    case.finish()
+
+    covered = set()
+    for user, result in zip(users, case.model.profiles):
+        expected = [path_bins(path, 0)[0] for path in user.paths]
+        assert sorted(result["peaks"]) == expected, (user.index, result["peaks"])
+        covered.update(h % hyp for h in result["peaks"])
+    assert covered == set(range(min(hyp, 2 * mm.PEAKS_MAX))), sorted(covered)
+    assert not case.reports_of("TRACK")
+
+    slots = case.timeline.slot_times
+    assert slots[1]["start"][0][0] > slots[0]["report"][1], "the second search does not wait"
+    return case
+
+
 CASES = {
     "workload": (case_workload,
                  "Six users with two to four paths each, searched back to back at the real sample "
@@ -677,6 +742,10 @@ CASES = {
     "window_late": (case_window_late,
                     "A search issued 200 chips before its window starts, at chip 1,200, after the "
                     "buffer has wrapped."),
+    "spread": (case_spread,
+               "Users 34 and 35 with sixteen paths each at bins that fall on every correlator "
+               "of a pass, both contexts written before either search, and a second context of "
+               "user 34 while the search of user 35 waits for its window."),
     "reset_after": (case_reset_after,
                     "One context and one search at the start of the run, for use straight after "
                     "each reset test."),
