@@ -1,0 +1,79 @@
+# Antenna slice, hardened partition
+export DESIGN_NAME = mps_slice
+export PLATFORM = ihp-sg13g2
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK := $(PROJECT)/flow/mps_slice
+COMMON := $(PROJECT)/flow/common
+KIT := $(PROJECT)/build/kit/sg13g2_sram
+export PROJECT
+
+# Sources
+ifndef SOURCES
+SOURCES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT)/designs/mps_slice.json)
+endif
+export VERILOG_FILES := $(abspath $(addprefix $(PROJECT)/,$(SOURCES)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT)/constraints/mps_slice.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# SRAMs, from the run-time copy of the kit
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_fast_1p32V_m55C.lib)
+# Also makes slang take every Liberty cell, the clock gate among them, as a black box
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# Floorplan
+#
+# Planning outline: 17,000 cells of about 22 um2 (374,000 um2) and the macros,
+# 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2, at 56% utilization need
+# 1,348,000 um2. At a width of 900 um (a bank and a 215 um gap beside it) the
+# slice is about 1,490 um high. RTL freeze replaces the cell area by the
+# synthesized one.
+SLICE_CELL_AREA = 374000
+SLICE_MACRO_AREA = 381021
+SLICE_UTILIZATION = 0.56
+SLICE_WIDTH = 900
+# core margins on the site and row grid
+SLICE_MARGIN_X = 10.08
+SLICE_MARGIN_Y = 11.34
+SLICE_HEIGHT := $(shell python3 -c 'import math; print(round(math.ceil(($(SLICE_CELL_AREA) + $(SLICE_MACRO_AREA)) / $(SLICE_UTILIZATION) / $(SLICE_WIDTH) / 3.78) * 3.78, 2))')
+export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
+export CORE_AREA := $(SLICE_MARGIN_X) $(SLICE_MARGIN_Y) $(shell python3 -c 'print(round($(SLICE_WIDTH) - $(SLICE_MARGIN_X), 2), round($(SLICE_HEIGHT) - $(SLICE_MARGIN_Y), 2))')
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(COMMON)/tapcell.tcl
+export PDN_TCL = $(BLOCK)/pdn.tcl
+export MAKE_TRACKS = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(BLOCK)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_sample
+export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
+export PLACE_DENSITY = 0.65
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK)/clock.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05

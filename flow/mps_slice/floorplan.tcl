@@ -1,0 +1,42 @@
+# Slice macros
+#
+# Both chip-buffer banks stand against the west edge, u_bank0 at the top with
+# its pins facing south and u_bank1 mirrored below it with its pins facing
+# north, so that both face one read channel. The gap east of u_bank1 carries
+# the read streams, samples, addresses and status from the channel to the
+# correlator array in the middle. u_profile stands in the south-east corner
+# with its pins facing north toward the squarer.
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set row 3.78
+set site 0.48
+
+set bank0 [slice_macro u_bank0]
+set bank1 [slice_macro u_bank1]
+set profile [slice_macro u_profile]
+
+set bank_height [expr {[[$bank0 getMaster] getHeight] / double($dbu)}]
+set bank0_y [expr {$core_south + [snap [expr {$core_north - $core_south - $bank_height}] $row]}]
+place_macro -macro_name [$bank0 getName] -location [list $core_west $bank0_y] -orientation R0 -exact
+
+set bank1_y [expr {$core_south + [snap [expr {$bank0_y - $core_south - $::slice_channel - $bank_height}] $row]}]
+place_macro -macro_name [$bank1 getName] -location [list $core_west $bank1_y] -orientation MX -exact
+
+set profile_width [expr {[[$profile getMaster] getWidth] / double($dbu)}]
+set profile_x [snap [expr {$core_east - $profile_width}] $site]
+place_macro -macro_name [$profile getName] -location [list $profile_x $core_south] -orientation MX -exact
+
+foreach inst [list $bank0 $bank1 $profile] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %s %s at (%.2f %.2f) to (%.2f %.2f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}

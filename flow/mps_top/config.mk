@@ -1,0 +1,77 @@
+# Searcher top level, on the slice's abstract
+export DESIGN_NAME = mps_top
+export PLATFORM = ihp-sg13g2
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BLOCK := $(PROJECT)/flow/mps_top
+COMMON := $(PROJECT)/flow/common
+KIT := $(PROJECT)/build/kit/sg13g2_sram
+SLICE := $(PROJECT)/build/flow/results/ihp-sg13g2/mps_slice/base
+export PROJECT
+
+# Sources: the top's own units; the slice comes as its abstract
+ifndef SOURCES
+$(error SOURCES is set by the project Makefile)
+endif
+export VERILOG_FILES := $(abspath $(addprefix $(PROJECT)/,$(SOURCES)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT)/constraints/mps_top.sdc
+export BLOCK_SDC = $(SDC_FILE)
+
+# SRAMs and the slice
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) $(SLICE)/mps_slice.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/gds/$(sram).gds) $(SLICE)/6_final.gds
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_slow_1p08V_125C.lib) $(SLICE)/mps_slice_slow.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_typ_1p20V_25C.lib) $(SLICE)/mps_slice_typ.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_fast_1p32V_m55C.lib) $(SLICE)/mps_slice_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# Floorplan
+#
+# Four slices of 900 um and three channels of 20 um take 3,660 um, so with
+# 20 um margins the top is 3,700 um wide and, as a 2:1 rectangle, 1,850 um
+# high. Under the slices (1,501 um) that leaves a strip of about 310 um for the
+# top's own logic and its three macros.
+SLICE_WIDTH = 900
+SLICE_CHANNEL = 20
+TOP_MARGIN_X = 20.16
+TOP_MARGIN_Y = 18.9
+TOP_WIDTH := $(shell python3 -c 'print(round(4 * $(SLICE_WIDTH) + 3 * $(SLICE_CHANNEL) + 2 * $(TOP_MARGIN_X), 2))')
+TOP_HEIGHT := $(shell python3 -c 'print(round($(TOP_WIDTH) / 2, 2))')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA := $(TOP_MARGIN_X) $(TOP_MARGIN_Y) $(shell python3 -c 'print(round($(TOP_WIDTH) - $(TOP_MARGIN_X), 2), round($(TOP_HEIGHT) - $(TOP_MARGIN_Y), 2))')
+export SLICE_CHANNEL
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK)/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(COMMON)/tapcell.tcl
+export PDN_TCL = $(BLOCK)/pdn.tcl
+export MAKE_TRACKS = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 16:clk_core 17:clk_core 18:clk_core 19:clk_sample
+export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
+export PRE_IO_PLACEMENT_TCL = $(BLOCK)/pins.tcl
+export PLACE_DENSITY = 0.65
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK)/clock.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05

@@ -1,0 +1,52 @@
+# Top macros
+#
+# The four slices stand in a row along the north side, slice 0 in the west,
+# with plain channels between them; their pins on the south edge face the
+# top's logic strip. The top's own SRAMs lie along the south core edge,
+# mirrored so that their pins face north into the strip: u_context under the
+# command decoder in the west, u_cprofile in the middle by the adder tree and
+# peak selector, u_fingers in the east by the DLL and the report queue.
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set row 3.78
+set site 0.48
+
+# slices
+set x $core_west
+for {set index 0} {$index < 4} {incr index} {
+  set slice [top_macro u_slice$index]
+  set width [expr {[[$slice getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$slice getMaster] getHeight] / double($dbu)}]
+  set y [expr {$core_south + [snap [expr {$core_north - $core_south - $height}] $row]}]
+  place_macro -macro_name [$slice getName] -location [list [snap $x $site] $y] -orientation R0 -exact
+  set x [expr {$x + $width + $::env(SLICE_CHANNEL)}]
+}
+
+# SRAMs, west to east
+set context [top_macro u_context]
+place_macro -macro_name [$context getName] -location [list $core_west $core_south] -orientation MX -exact
+
+set cprofile [top_macro u_cprofile]
+set width [expr {[[$cprofile getMaster] getWidth] / double($dbu)}]
+set middle [snap [expr {($core_west + $core_east - $width) / 2}] $site]
+place_macro -macro_name [$cprofile getName] -location [list $middle $core_south] -orientation MX -exact
+
+set fingers [top_macro u_fingers]
+set width [expr {[[$fingers getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [$fingers getName] -location [list [snap [expr {$core_east - $width}] $site] $core_south] -orientation MX -exact
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %s %s at (%.2f %.2f) to (%.2f %.2f)" [$inst getName] [$inst getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
