@@ -132,7 +132,7 @@ specification before the RTL was written, so each is built in.
      - high
      - Every queued search records the epoch at decode and is retired on an
        epoch change; per-user context valid flags are cleared by the change.
-     - bench run ``sample_reset``
+     - bench runs ``sample_reset`` and ``track_epoch``
    * - 15
      - Nothing starts a tracking slot or moves its window forward, so a
        tracked finger would be measured on the same chips again and again.

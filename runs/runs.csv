@@ -1,0 +1,3 @@
+run,date,level,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count,cells (no buffers),cell area um2,record
+trial-1,2026-12-23,mps_slice,detailed placement,-12.65 (+0.34 functional),-2072,-0.44 (ideal clocks),not routed,not routed,23369,531518,trial_placement.rst
+trial-1,2026-12-23,mps_top,detailed placement,-3.08,-39.7,-4.79 (slice abstract),not routed,not routed,21871,385790,trial_placement.rst
