@@ -39,7 +39,7 @@ all: place-slice
 
 # Technology
 tech: $(KIT)
-$(KIT): scripts/tech_setup.py
+$(KIT): FORCE
 	python3 scripts/tech_setup.py --out build/kit
 
 # Stamps
@@ -82,7 +82,7 @@ INPUTS_mps_top.place = $(call RESULTS,mps_top)/2_floorplan.odb $(call RESULTS,mp
 define block_stages
 $(STAMPS)/$(1).synth.done: $(STAMPS)/$(1).synth.hash
 	$(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
-	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/1_synth.odb synthesis 2>&1 | sed -n "/ after /,$$$$p" | tee $(REPORTS)/$(1)/cells_synthesis.txt
+	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/1_synth.odb synthesis 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_synthesis.txt
 	touch $$@
 
 $(STAMPS)/$(1).floorplan.hash: $(STAMPS)/$(1).synth.done
@@ -93,7 +93,7 @@ $(STAMPS)/$(1).floorplan.done: $(STAMPS)/$(1).floorplan.hash
 $(STAMPS)/$(1).place.hash: $(STAMPS)/$(1).floorplan.done
 $(STAMPS)/$(1).place.done: $(STAMPS)/$(1).place.hash
 	$(call ORFS,$(1)) do-place
-	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/3_place.odb placement 2>&1 | sed -n "/ after /,$$$$p" | tee $(REPORTS)/$(1)/cells_placement.txt
+	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/3_place.odb placement 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_placement.txt
 	ODB_FILE=$(call RESULTS,$(1))/3_place.odb DEF_FILE=$(call RESULTS,$(1))/3_place.def $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $$@
 endef

@@ -35,16 +35,8 @@ outline from the synthesized area.
 Timing
 ------
 
-Slice. The worst functional setup path is the bank read into its output
-register, +0.34 ns::
-
-   Startpoint: u_chipbuf/u_bank0/u_mem
-   Endpoint: u_chipbuf/bank_out[9]$_DFF_PN0_
-                                    0.34   slack (MET)
-
-The reported WNS of -12.65 ns comes from the flow-only constraints of
-``scan_en``, which is left free during implementation and is given the sample
-clock's 19.5 ns input budget and an 8.68 ns bound together::
+Slice, first placement (``trial-1``). The reported WNS was -12.65 ns, on
+sample-clock paths from ``scan_en`` held to an 8.68 ns bound::
 
    Startpoint: scan_en (input port clocked by clk_sample)
    Endpoint: u_chipbuf/wr_data_first[9]$_DFF_PN0_
@@ -52,24 +44,47 @@ clock's 19.5 ns input budget and an 8.68 ns bound together::
                           8.68    8.68   max_delay
                                 -12.65   slack (VIOLATED)
 
-These paths do not exist in either sign-off mode (``scan_en`` is constant in
-``func`` and the period is 40 ns in ``shift``), and ``signoff run --early``
-passes the constraints, but they steer the placer's timing repair. The fix is
-in the flow constraints and is open. The hold figure (-0.44 ns, profile write
-data into ``u_profile``) is before the clock tree and hold repair.
+The constraints bound only the first stages of the synchronizers that way.
+The floorplan's SDC showed the cause::
 
-Top. The worst path runs from ``scan_in[1]`` into ``u_slice0``. The slice's
-timing view was written from the placed slice before its clock tree, and it
-carries a macro clock tree delay of -5.14 ns, which gives -3.08 ns of setup
-and -4.79 ns of hold on slice ports. Register to register the top meets with
-+1.47 ns::
+   set_max_delay -ignore_clock_latency\
+       -from [get_clocks {clk_sample}] 8.6800
+   set_false_path -hold\
+       -from [get_clocks {clk_sample}]
+
+``scan_replace`` makes new instances, so the two crossing exceptions lost
+their ``-to`` pins and widened to every path from ``clk_sample``, both the
+8.68 ns bound and the removed hold check. The sign-off constraints were never
+affected (``signoff run --early`` reads the committed SDC on the placed
+netlist and passed), but the placer repaired against the wrong bound. The
+scan replacement hook now drops the clock-started exceptions after the swap
+and reads the constraints again.
+
+Slice, second placement (``trial-2``), after that fix: no setup path fails.
+The worst slack is +1.06 ns, from the profile macro into its output
+register::
+
+   Startpoint: u_dump/u_profile/u_mem
+   Endpoint: u_dump/profile_out[15]$_DFF_PN0_
+                                    1.06   slack (MET)
+
+Hold at the fast corner is -0.52 ns before the clock tree and hold repair,
+on the write data of ``u_bank0`` and ``u_profile``.
+
+Top (``trial-2``, on the slice view of ``trial-2``). The top's own
+registers meet with +0.93 ns::
 
    Startpoint: u_rst_core_sync/release_stage[1]$_DFF_PN0_
-   Endpoint: u_scheduler/sch_rpt_data[49]$_DFFE_PN0P_
-                                    1.47   slack (MET)
+   Endpoint: u_dll/diff_high_q[14]$_DFF_PN0_
+                                    0.93   slack (MET)
 
-The top's figures on slice ports wait for a slice view with a built clock
-tree.
+The worst path runs from ``scan_in[1]`` into ``u_slice0`` at -3.82 ns
+(TNS -43 ns). The slice's timing view was written from the placed slice
+before its clock tree, and the top reads a macro clock tree delay of about
+-5.1 ns from it, which also gives -4.88 ns of hold on the slice outputs. We
+have not traced where that figure comes from in the view. The top's figures
+on slice ports wait for a slice view with a built clock tree, and this
+target stays open at the top.
 
 Pictures
 --------

@@ -19,6 +19,15 @@ foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
+# scan_replace makes new instances, so exceptions that named their pins lose
+# their -to list and widen to a whole clock. Drop every clock-started exception
+# and read the constraints again on the scan netlist.
+foreach clock [all_clocks] {
+  unset_path_exceptions -setup -from $clock
+  unset_path_exceptions -hold -from $clock
+}
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
 set plain 0
 set scan 0
 foreach inst [$block getInsts] {
