@@ -31,7 +31,8 @@ Plan review
      - high
      - The shadow sits in the array beside the delay line and is fed by the
        prefetch stream's 32-bit register, so about 100 nets cross.
-     - slice global route, congestion map beside ``u_bank1`` (run record)
+     - slice global route, congestion map beside ``u_bank1`` (not run yet;
+       the trial runs stop at placement)
    * - 3
      - The second dump's read-modify-write needs two profile accesses per
        cycle on a single-port macro.
@@ -74,7 +75,7 @@ Plan review
      - medium
      - ``test_mode`` bypasses every reset synchronizer and release register;
        none is in a chain.
-     - scan shift simulation of every chain (first full pass)
+     - scan shift simulation of every chain (not written yet)
    * - 9
      - A registered ``rpt_ready`` repeats a report.
      - medium
