@@ -14,6 +14,7 @@ NUM_CORES ?= 8
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
+$(shell mkdir -p $(STAMPS) $(REPORTS))
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(1)/base
 KIT := build/kit/sg13g2_sram.sha256
 
