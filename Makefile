@@ -30,12 +30,9 @@ SOURCES_mps_top ?= $(filter-out $(filter-out $(SHARED_FILES),$(call design_files
 TOP_FILES := $(SOURCES_mps_top)
 COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/tapcell.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 
-# Where the top's abstract of the slice comes from: 3_place until the slice is routed
-SLICE_ABSTRACT_SOURCE ?= 3_place
-
-.PHONY: all tech synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
-  signoff-early lint ci clean FORCE
+  signoff-early signoff lint ci clean FORCE
 all: place-slice
 
 # Technology
@@ -61,7 +58,7 @@ SETTINGS_synth = VERILOG_FILES SDC_FILE LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS
 SETTINGS_floorplan = DIE_AREA CORE_AREA ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES REMOVE_ABC_BUFFERS \
   POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MAKE_TRACKS FASTROUTE_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN TIE_SEPARATION
-SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL SCAN_CHAINS POST_DETAIL_PLACE_TCL IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
+SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL SCAN_CHAINS POST_DETAIL_PLACE_TCL IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS \
   TNS_END_PERCENT SETUP_SLACK_MARGIN
 SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
@@ -71,13 +68,31 @@ INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/m
   $(COMMON_TCL) flow/mps_slice/setup.tcl flow/mps_slice/floorplan.tcl flow/mps_slice/pdn.tcl
 INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULTS,mps_slice)/2_floorplan.sdc flow/mps_slice/setup.tcl flow/mps_slice/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
-INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_ABSTRACT_SOURCE).odb \
-  $(call RESULTS,mps_slice)/$(SLICE_ABSTRACT_SOURCE).sdc SOURCE=$(SLICE_ABSTRACT_SOURCE)
+INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
+  $(wildcard $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).spef)
 INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash
 INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc \
   $(COMMON_TCL) flow/mps_top/setup.tcl flow/mps_top/floorplan.tcl flow/mps_top/pdn.tcl
 INPUTS_mps_top.place = $(call RESULTS,mps_top)/2_floorplan.odb $(call RESULTS,mps_top)/2_floorplan.sdc flow/mps_top/setup.tcl flow/mps_top/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
+
+SETTINGS_cts = PRE_CTS_TCL POST_CTS_TCL CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
+  SETUP_SLACK_MARGIN TNS_END_PERCENT
+SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
+  MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
+SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS
+
+define layout_inputs
+INPUTS_$(1).cts = $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.sdc flow/$(1)/clock_pre.tcl flow/$(1)/clock.tcl \
+  flow/common/macro_clock.tcl $(2)
+INPUTS_$(1).grt = $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc flow/common/fastroute.tcl $(3)
+INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc
+INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc
+endef
+$(eval $(call layout_inputs,mps_slice))
+$(eval $(call layout_inputs,mps_top,,flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
 
 # Synthesis, floorplan and placement of a block
 define block_stages
@@ -97,23 +112,55 @@ $(STAMPS)/$(1).place.done: $(STAMPS)/$(1).place.hash
 	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/3_place.odb placement 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_placement.txt
 	ODB_FILE=$(call RESULTS,$(1))/3_place.odb DEF_FILE=$(call RESULTS,$(1))/3_place.def $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
 	touch $$@
+
+$(STAMPS)/$(1).cts.hash: $(STAMPS)/$(1).place.done
+$(STAMPS)/$(1).cts.done: $(STAMPS)/$(1).cts.hash
+	$(call ORFS,$(1)) do-cts
+	touch $$@
+
+$(STAMPS)/$(1).grt.hash: $(STAMPS)/$(1).cts.done
+$(STAMPS)/$(1).grt.done: $(STAMPS)/$(1).grt.hash
+	$(call ORFS,$(1)) do-grt
+	touch $$@
+
+$(STAMPS)/$(1).route.hash: $(STAMPS)/$(1).grt.done
+$(STAMPS)/$(1).route.done: $(STAMPS)/$(1).route.hash
+	$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(STAMPS)/$(1).final.hash: $(STAMPS)/$(1).route.done
+$(STAMPS)/$(1).final.done: $(STAMPS)/$(1).final.hash
+	$(call ORFS,$(1)) do-finish do-gds
+	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/6_final.odb routing 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_final.txt
+	touch $$@
 endef
 $(eval $(call block_stages,mps_slice))
 $(eval $(call block_stages,mps_top))
 $(STAMPS)/mps_slice.synth.done $(STAMPS)/mps_top.synth.done: | $(REPORTS)/mps_slice $(REPORTS)/mps_top
+$(STAMPS)/mps_slice.synth.hash $(STAMPS)/mps_top.synth.hash: | $(KIT)
 $(REPORTS)/%:
 	mkdir -p $@
 
 synth-slice: $(STAMPS)/mps_slice.synth.done
 floorplan-slice: $(STAMPS)/mps_slice.floorplan.done
 place-slice: $(STAMPS)/mps_slice.place.done
+cts-slice: $(STAMPS)/mps_slice.cts.done
+grt-slice: $(STAMPS)/mps_slice.grt.done
+route-slice: $(STAMPS)/mps_slice.route.done
+final-slice: $(STAMPS)/mps_slice.final.done
 
-# Abstract of the slice, one corner a session: with several corners loaded the
-# fast view would get the slow corner's clock-to-output.
-$(STAMPS)/mps_slice.abstract.hash: $(STAMPS)/mps_slice.place.done
+# Abstract and timing views of the routed slice, one corner a session: with
+# several corners loaded the fast view would get the slow corner's
+# clock-to-output.
+# SLICE_VIEW_STAGE=4_cts gives early views, before the slice is routed, so
+# that the top can be tried out.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_STAMP = $(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts,final)
+$(STAMPS)/mps_slice.abstract.hash: $(STAMPS)/mps_slice.$(SLICE_VIEW_STAMP).done
 $(STAMPS)/mps_slice.abstract.done: $(STAMPS)/mps_slice.abstract.hash
 	for corner in slow typ fast; do \
-	  $(call ORFS,mps_slice) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(call ORFS,mps_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) || exit 1; \
 	done
 	touch $@
 abstract-slice: $(STAMPS)/mps_slice.abstract.done
@@ -122,6 +169,10 @@ $(STAMPS)/mps_top.synth.hash: $(STAMPS)/mps_slice.abstract.done
 synth-top: $(STAMPS)/mps_top.synth.done
 floorplan-top: $(STAMPS)/mps_top.floorplan.done
 place-top: $(STAMPS)/mps_top.place.done
+cts-top: $(STAMPS)/mps_top.cts.done
+grt-top: $(STAMPS)/mps_top.grt.done
+route-top: $(STAMPS)/mps_top.route.done
+final-top: $(STAMPS)/mps_top.final.done
 
 # Checks
 SLICE_PLACED = $(call RESULTS,mps_slice)/3_place.odb
@@ -186,8 +237,153 @@ eco-%:
 	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
 	  ECO_OUT=$(CURDIR)/$(call RESULTS,mps_$*)/6_1_eco.odb
 
+# Scan shift
+#
+# The flow stitches the chains after placement, so these read the final
+# netlists. make check-scan-slice SCAN_SLICE_NETLIST=$(SLICE_PLACED) shifts the
+# placed slice instead.
+.PHONY: check-scan-slice check-scan-top check-scan-selftest
+SCAN_BUILD := build/scan
+SCAN_SLICE_NETLIST ?= $(call RESULTS,mps_slice)/6_final.v
+SCAN_TOP_NETLIST ?= $(call RESULTS,mps_top)/6_final.v
+SCAN_SIM = python3 scripts/scan_shift_sim.py
+
+check-scan-slice: $(KIT)
+	$(SCAN_SIM) --top mps_slice --build $(SCAN_BUILD)/mps_slice $(SCAN_SLICE_NETLIST)
+
+check-scan-top: $(KIT)
+	$(SCAN_SIM) --top mps_top --build $(SCAN_BUILD)/mps_top $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+
+# The check must refuse a placed slice whose chain 1 is cut in the middle
+check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
+	python3 tests/cases/cut_scan_link.py --chain 1 $(SLICE_PLACED) $(SCAN_BUILD)/selftest/cut_chain1.v
+	$(SCAN_SIM) --top mps_slice --build $(SCAN_BUILD)/selftest $(SCAN_BUILD)/selftest/cut_chain1.v \
+	  >$(SCAN_BUILD)/selftest.log 2>&1; \
+	  status=$$?; cat $(SCAN_BUILD)/selftest.log; \
+	  test $$status -eq 1 && grep -Eq "^1 +clk_core .* FAIL$$" $(SCAN_BUILD)/selftest.log && \
+	  grep -q "scan shift: 3 passed, 1 failed" $(SCAN_BUILD)/selftest.log
+
+# Sign-off
+#
+# Both levels to GDS and views, the signoff command on each level, then the
+# project's own checks. Every step runs; make fails at the end if any failed.
+SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
+  check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
+  check-ir-sum check-hier-selftest
+signoff: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.final.done
+	@failed=""; \
+	for config in mps_slice mps_top; do \
+	  signoff run signoff/$$config.toml >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \
+	  tail -1 $(REPORTS)/signoff_$$config.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(REPORTS)/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
 ci:
 	.ci/run
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports $(STAMPS)
+
+# Four-state reset check
+#
+# Icarus runs of each level from an unknown start through both resets at their minimum
+# length. The kit is built only when it is missing, because make tech rewrites it.
+RESET_X = python3 scripts/reset_x_sim.py
+RESET_X_KIT = $(if $(wildcard $(KIT)),,$(KIT))
+RESET_X_PATCH = tests/cases/reset_x_epoch.patch
+RESET_X_LOGS = build/resetx
+
+.PHONY: check-reset-x check-reset-x-selftest check-reset-x-netlist
+
+check-reset-x: $(RESET_X_KIT)
+	$(RESET_X) --level slice
+	$(RESET_X) --level top
+
+# Both levels must refuse the slice control without the reset of sts_epoch
+check-reset-x-selftest: $(RESET_X_KIT)
+	mkdir -p $(RESET_X_LOGS)
+	for level in slice top; do \
+	  $(RESET_X) --level $$level --patch $(RESET_X_PATCH) >$(RESET_X_LOGS)/selftest_$$level.log 2>&1; \
+	  status=$$?; cat $(RESET_X_LOGS)/selftest_$$level.log; \
+	  test $$status -eq 1 && grep -q "RESET X FAIL: sts_epoch is x" $(RESET_X_LOGS)/selftest_$$level.log || exit 1; \
+	done
+
+check-reset-x-netlist: $(call RESULTS,mps_slice)/6_final.v $(RESET_X_KIT)
+	$(RESET_X) --level slice --netlist $<
+
+# Hierarchy checks
+#
+# The targets that signoff does not judge across the levels: flat timing,
+# slice utilization, channels between the slices and IR drop summed over the
+# levels. They read what the flow and the sign-off runs left, and a missing
+# input fails. Until both levels have a sign-off run, flat timing reads placed
+# netlists with estimated parasitics, written here from each level's database.
+.PHONY: check-flat-timing check-utilization check-channels check-ir-sum check-hier-selftest
+HIER := build/hier
+HIER_KIT = $(if $(wildcard $(KIT)),,$(KIT))
+HIER_OPENROAD := openroad -exit -no_init -threads 2
+SIGNOFF_RUNS := build/signoff
+final_or_placed = $(firstword $(wildcard $(call RESULTS,$(1))/6_final.odb) $(call RESULTS,$(1))/3_place.odb)
+HIER_SLICE_DB ?= $(call final_or_placed,mps_slice)
+HIER_TOP_DB ?= $(call final_or_placed,mps_top)
+HIER_SLICE_PLACED ?= $(call RESULTS,mps_slice)/3_place.odb
+HIER_TOP_PLACED ?= $(call RESULTS,mps_top)/3_place.odb
+PLACED_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,2P_512x32 1P_512x32 1P_64x64 1P_256x48,build/kit/sg13g2_sram/lib/RM_IHPSG13_$(sram)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Flat timing into folder $(1), with more arguments $(2)
+define flat_timing
+	if [ -f $(SIGNOFF_RUNS)/mps_top/layout/final.v ] && [ -f $(SIGNOFF_RUNS)/mps_slice/layout/final.v ]; then \
+	  python3 scripts/flat_timing.py --signoff $(SIGNOFF_RUNS) --out $(1) $(2); \
+	else \
+	  mkdir -p $(HIER)/placed && \
+	  PLACED_DB=$(HIER_SLICE_PLACED) PLACED_LIBS="$(PLACED_LIBS)" PLACED_OUT=$(HIER)/placed/mps_slice \
+	    $(HIER_OPENROAD) scripts/write_placed_views.tcl >$(HIER)/placed/mps_slice.log 2>&1 && \
+	  PLACED_DB=$(HIER_TOP_PLACED) PLACED_LIBS="$(PLACED_LIBS)" PLACED_OUT=$(HIER)/placed/mps_top \
+	    $(HIER_OPENROAD) scripts/write_placed_views.tcl >$(HIER)/placed/mps_top.log 2>&1 || \
+	    { tail -3 $(HIER)/placed/*.log; echo "FLAT TIMING FAIL: no placed views"; exit 1; }; \
+	  python3 scripts/flat_timing.py --placed $(HIER)/placed --out $(1) $(2); \
+	fi
+endef
+
+check-flat-timing: | $(HIER_KIT)
+	$(call flat_timing,$(HIER)/flat)
+
+check-utilization:
+	$(HIER_OPENROAD) -python scripts/check_utilization.py $(HIER_SLICE_DB)
+
+check-channels:
+	$(HIER_OPENROAD) -python scripts/check_channels.py $(HIER_TOP_DB)
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(SIGNOFF_RUNS)/mps_top/report.json
+
+# Each check must refuse its bad input: the core clock at half its period, a
+# slice outline too small for its macro, a slice moved 10 um east and reports
+# whose drops add up to more than 3%
+HIER_LEFS = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef) \
+  build/kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+check-hier-selftest: | $(HIER_KIT)
+	mkdir -p $(HIER)/selftest
+	{ $(call flat_timing,$(HIER)/selftest/flat,--extra-sdc tests/cases/flat_timing_tight.sdc); } \
+	  >$(HIER)/selftest/flat_timing.log 2>&1; \
+	  status=$$?; head -8 $(HIER)/selftest/flat_timing.log; tail -6 $(HIER)/selftest/flat_timing.log; \
+	  test $$status -eq 1 && grep -Eq "^func +slow .*clk_core 4.340" $(HIER)/selftest/flat_timing.log && \
+	  grep -q "^FAIL setup func/slow" $(HIER)/selftest/flat_timing.log
+	$(HIER_OPENROAD) -python scripts/check_utilization.py $(addprefix --lef ,$(HIER_LEFS)) tests/cases/utilization_dense.def \
+	  >$(HIER)/selftest/utilization.log 2>&1; \
+	  status=$$?; tail -4 $(HIER)/selftest/utilization.log; \
+	  test $$status -eq 1 && grep -q "FAIL utilization: 76.4% against 56%" $(HIER)/selftest/utilization.log
+	$(HIER_OPENROAD) -python scripts/check_channels.py --move u_slice2 10 $(HIER_TOP_DB) >$(HIER)/selftest/channels.log 2>&1; \
+	  status=$$?; tail -4 $(HIER)/selftest/channels.log; \
+	  test $$status -eq 1 && grep -q "FAIL channel u_slice1/u_slice2" $(HIER)/selftest/channels.log
+	python3 scripts/check_ir_sum.py --slice tests/cases/ir_sum_slice.json --top tests/cases/ir_sum_top.json \
+	  >$(HIER)/selftest/ir_sum.log 2>&1; \
+	  status=$$?; cat $(HIER)/selftest/ir_sum.log; \
+	  test $$status -eq 1 && grep -q "FAIL VDD: 36.60 mV summed, limit 36.0 mV" $(HIER)/selftest/ir_sum.log
+	@echo "hierarchy self-tests: each check refused its bad input"

@@ -521,33 +521,55 @@ on any macro outside this table.
 Floorplan
 ---------
 
-The sizes below are planning figures; RTL freeze replaces them with the
-outline that 56% utilization gives for the synthesized area.
+The outline below is the one fixed at RTL freeze (see the README). It comes
+from the first full layout pass, not from the planning count of 17,000 cells.
 
 Slice. The macros take 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2.
-At 17,000 cells of about 22 um2 (374,000 um2) and 56% utilization the slice
-needs (374,000 + 381,021) / 0.56 = 1,348,000 um2, so about 900 x 1,490 um.
+After the clock tree the first pass had 649,660 um2 of cells, which we take
+up to 660,000 um2 for the repair that routing adds. At 56% utilization the
+core needs (660,000 + 381,021) / 0.56 = 1,859,000 um2. The width follows from
+the top, whose four slices in a row and 300 um logic strip must make a 2:1
+rectangle: a core of 1,034.88 x 1,799.28 um, a slice of 1,055.04 x 1,821.96 um.
+
 ``u_bank0`` sits against the north edge with its pins facing south, and
 ``u_bank1`` below it mirrored with its pins facing north, so both banks face
-one read channel that holds the write side, both bank output registers and
-the two select registers. Metal1 to Metal4 are blocked over a bank, so the
-two 32-bit streams, the samples, addresses and status (about 100 nets) leave
-the channel through the gap beside ``u_bank1``, which is kept on one side to
-leave one wide gap (900 - 685 = 215 um). The correlator array fills the
-middle with the delay line running through it, and ``u_profile`` stands in
-the south-east corner with its pins facing north toward the squarer. The
-slice's pins use the rest of the south edge.
+one read channel (60 um) that holds the write side, both bank output
+registers and the two select registers. Metal1 to Metal4, which carry every
+vertical track, are blocked over a bank. The two 32-bit streams, the samples,
+addresses and status (about 100 nets) therefore leave the channel through the
+column east of the banks, 340 um wide. That column holds no cells, because
+cells placed there bring their own nets into it: with the column open, global
+routing overflowed by 8,713 beside ``u_bank1`` (run first-pass, attempt 1).
+For the same reason the scan chains enter and leave the channel once, at the
+column's south end, instead of wherever a chain's strip meets the banks. The
+correlator array fills the middle with the delay line running through it, and
+``u_profile`` stands in the south-east corner with its pins facing north
+toward the squarer. The slice's pins use the rest of the south edge.
 
-Top. Four slices of 900 um and three channels of 20 um take 3,660 um, so the
-top is about 3,700 x 1,850 um (2:1). The slices stand in a row along the
-north side; the top's logic is a strip of about 320 um along the south side,
-under the slices' pin edges. Its west end holds the command decoder,
+Top. Four slices of 1,055.04 um and three channels of 20 um take 4,280 um,
+so the top is 4,320.48 x 2,160.24 um (2:1). The slices stand in a row along
+the north side. The top's logic is a strip of about 300 um along the south
+side, under the slices' pin edges. Its west end holds the command decoder,
 ``u_context`` and the sample input registers, the middle holds the
 scheduler, the adder tree, ``u_cprofile`` and the peak selector, and the east
 end holds ``u_fingers``, the DLL and the report queue. The top's macros lie
 along the south core edge, mirrored so that their pins face north into the
 logic. Samples and commands enter on the west edge, reports leave on the
 east edge, ``clk_core`` enters in the middle of the south edge.
+
+Clock trees. Each level's register trees are built by the flow's tree
+builder within the kit's fanout limit of 8 (clusters of at most 8, buffers at
+most 100 um apart). An SRAM's clock pin is taken off the clock before the
+tree is built and then hung on the leaf net of the registers that take its
+read data, or for a write-only port of the registers that drive it, so the
+macro sees the clock together with the registers it talks to. Where those
+registers sit behind a clock gate, the pin goes on the net ahead of the gate,
+because a macro below the gate would lose its clock whenever the gate is off.
+At the top, each slice's timing view gives the slice's own clock latency (the
+mean arrival at its registers, 1.60 ns for ``clk_core`` at the slow corner)
+as clock-tree-path arcs on its clock pins, and the tree builder clocks each
+slice pin early by that much, so the slices' registers and the top's port
+registers see the clock together.
 
 Layers and power. Slices route on Metal1 to Metal5 and use TopMetal1 only
 for their grid, with Metal5 straps across the SRAMs' Metal4 supply pins and

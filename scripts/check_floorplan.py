@@ -96,7 +96,8 @@ def main():
     macro_plan = float(config["SLICE_MACRO_AREA"])
     target = float(config["SLICE_UTILIZATION"])
     width = float(config["SLICE_WIDTH"])
-    height = math.ceil((cell_plan + macro_plan) / target / width / ROW) * ROW
+    margin_x, margin_y = float(config["SLICE_MARGIN_X"]), float(config["SLICE_MARGIN_Y"])
+    height = math.ceil((cell_plan + macro_plan) / target / (width - 2 * margin_x) / ROW) * ROW + 2 * margin_y
     report.item("outline", abs(die.dx() / dbu - width) < 0.01 and abs(die.dy() / dbu - height) < 0.01,
                 f"die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, planned {width:.2f} x {height:.2f} um")
 

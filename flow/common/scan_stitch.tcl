@@ -1,6 +1,9 @@
 # Scan chains
 #
-# Stitched by location once the cells have a first place (POST_GLOBAL_PLACE_SKIP_IO_TCL).
+# Stitched by location once the cells have a first place
+# (POST_GLOBAL_PLACE_SKIP_IO_TCL), so that the placer sees the chains, and
+# stitched again after global placement (POST_GLOBAL_PLACE_TCL), when every
+# flop is near its final place.
 # SCAN_CHAINS lists each chain as INDEX:CLOCK. A chain holds the scan flops of
 # one clock only, so no lockup latches are needed, and the flops of a clock are
 # shared out over its chains in vertical strips, each run as a snake from south
@@ -72,17 +75,41 @@ foreach entry $::env(SCAN_CHAINS) {
 }
 
 set scan_enable [scan_net_of $block scan_en]
+
+# Island box and mouth, in database units, from the floorplan
+set island_box ""
+set island_mouth ""
+set property [odb::dbStringProperty_find $block scan_island]
+if {$property ne "NULL"} {
+  lassign [$property getValue] island_box island_mouth
+}
 dict for {clock indexes} $chains {
   if {![dict exists $flops $clock]} {
     error "no scan flop on $clock"
   }
 
+  # Flops in an island (a channel walled off by macros, which the floorplan
+  # names) form one loop entered and left at the island's mouth. Chained in
+  # with the strips, they would cross the macros wherever a strip meets them.
+  set island {}
+  set members {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getOrigin] x y
+    if {$island_box ne "" && $x >= [lindex $island_box 0] && $y >= [lindex $island_box 1] &&
+        $x <= [lindex $island_box 2] && $y <= [lindex $island_box 3]} {
+      lappend island $inst
+    } else {
+      lappend members $inst
+    }
+  }
+
   # vertical strips, one a chain
   set members [lsort -command {apply {{a b} {
     expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}
-  }}} [dict get $flops $clock]]
+  }}} $members]
   set count [llength $members]
   set strips [llength $indexes]
+  set orders {}
   for {set strip 0} {$strip < $strips} {incr strip} {
     set first [expr {$strip * $count / $strips}]
     set last [expr {($strip + 1) * $count / $strips - 1}]
@@ -93,9 +120,58 @@ dict for {clock indexes} $chains {
       lappend ranked [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
     set order {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $ranked]] {
+    # lsort is stable, so the last sort is the first key: band, then x
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] {
       lappend order [lindex $item 2]
     }
+    lappend orders $order
+  }
+
+  # The island loop runs west along its lower half and back east along its
+  # upper half, spliced in after the strip flop nearest the mouth
+  if {[llength $island] > 0} {
+    set middle [expr {([lindex $island_box 1] + [lindex $island_box 3]) / 2}]
+    set lower {}
+    set upper {}
+    foreach inst $island {
+      lassign [$inst getOrigin] x y
+      if {$y < $middle} {
+        lappend lower [list $x $inst]
+      } else {
+        lappend upper [list $x $inst]
+      }
+    }
+    set loop {}
+    foreach item [lsort -integer -decreasing -index 0 $lower] {
+      lappend loop [lindex $item 1]
+    }
+    foreach item [lsort -integer -index 0 $upper] {
+      lappend loop [lindex $item 1]
+    }
+    lassign $island_mouth mouth_x mouth_y
+    set best ""
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set position 0
+      foreach inst [lindex $orders $strip] {
+        lassign [$inst getOrigin] x y
+        set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $strip $position]
+        }
+        incr position
+      }
+    }
+    # A clock whose flops all lie in the island gets the loop as its chain
+    if {$best eq ""} {
+      set best [list 0 0 -1]
+    }
+    lassign $best distance strip position
+    lset orders $strip [linsert [lindex $orders $strip] [expr {$position + 1}] {*}$loop]
+    puts "Scan island on $clock: [llength $loop] flops after strip $strip position $position"
+  }
+
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set order [lindex $orders $strip]
     # Keep the stages of each synchronizer bit together, and end no chain on a
     # first stage, whose output must reach only its second stage.
     set placed {}
@@ -131,17 +207,31 @@ dict for {clock indexes} $chains {
       }
     }
 
-    # The last flop drives scan_out in place of the RTL's tie cell
+    # The last flop drives scan_out in place of the RTL's tie cell. A chain
+    # stitched before leaves the port on its old last flop's output, whose
+    # other loads stay.
     set port [$block findBTerm "scan_out\[$index\]"]
     set tied [$port getNet]
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]
-      $iterm disconnect
       if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        $iterm disconnect
         odb::dbInst_destroy $inst
       }
     }
+    $port disconnect
     $port connect $previous
+
+    # A port buffer that the placer put on the old chain end now drives nothing
+    while {![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+      set only [lindex [$tied getITerms] 0]
+      set driver [$only getInst]
+      if {![$only isOutputSignal] || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tied
+      set tied $input
+    }
     if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
       odb::dbNet_destroy $tied
     }

@@ -36,19 +36,21 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
 #
-# Planning outline: 17,000 cells of about 22 um2 (374,000 um2) and the macros,
-# 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2, at 56% utilization need
-# 1,348,000 um2. At a width of 900 um (a bank and a 215 um gap beside it) the
-# slice is about 1,490 um high. RTL freeze replaces the cell area by the
-# synthesized one.
-SLICE_CELL_AREA = 374000
+# The outline holds the first full pass's cells after the clock tree
+# (649,660 um2, taken up to 660,000 for routing repair) and the macros,
+# 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2, at 56% utilization,
+# which needs 1,859,000 um2 of core. The width is the one at which four
+# slices in a row with 20 um channels, over a 300 um strip for the top's own
+# logic, make the top a 2:1 rectangle (doc/plan.rst, Floorplan).
+SLICE_CELL_AREA = 660000
 SLICE_MACRO_AREA = 381021
 SLICE_UTILIZATION = 0.56
-SLICE_WIDTH = 900
+SLICE_WIDTH = 1055.04
 # core margins on the site and row grid
 SLICE_MARGIN_X = 10.08
 SLICE_MARGIN_Y = 11.34
-SLICE_HEIGHT := $(shell python3 -c 'import math; print(round(math.ceil(($(SLICE_CELL_AREA) + $(SLICE_MACRO_AREA)) / $(SLICE_UTILIZATION) / $(SLICE_WIDTH) / 3.78) * 3.78, 2))')
+SLICE_CORE_WIDTH := $(shell python3 -c 'print(round($(SLICE_WIDTH) - 2 * $(SLICE_MARGIN_X), 2))')
+SLICE_HEIGHT := $(shell python3 -c 'import math; print(round(math.ceil(($(SLICE_CELL_AREA) + $(SLICE_MACRO_AREA)) / $(SLICE_UTILIZATION) / $(SLICE_CORE_WIDTH) / 3.78) * 3.78 + 2 * $(SLICE_MARGIN_Y), 2))')
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA := $(SLICE_MARGIN_X) $(SLICE_MARGIN_Y) $(shell python3 -c 'print(round($(SLICE_WIDTH) - $(SLICE_MARGIN_X), 2), round($(SLICE_HEIGHT) - $(SLICE_MARGIN_Y), 2))')
 
@@ -66,14 +68,28 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(BLOCK)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_sample
 export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
 export PLACE_DENSITY = 0.65
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Clock tree
+export COMMON_TCL_DIR = $(COMMON)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK)/clock.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Global routing dropped the tree's double-spacing rules net by net to relieve
+# congestion (GRT-0273), so the tree is built without them. CTS_ARGS replaces
+# the flow's own arguments, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+#
+# Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
+# so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

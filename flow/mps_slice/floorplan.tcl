@@ -4,7 +4,7 @@
 # its pins facing south and u_bank1 mirrored below it with its pins facing
 # north, so that both face one read channel. The gap east of u_bank1 carries
 # the read streams, samples, addresses and status from the channel to the
-# correlator array in the middle. u_profile stands in the south-east corner
+# correlator array in the middle, and holds no cells. u_profile stands in the south-east corner
 # with its pins facing north toward the squarer.
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -32,6 +32,30 @@ place_macro -macro_name [$bank1 getName] -location [list $core_west $bank1_y] -o
 set profile_width [expr {[[$profile getMaster] getWidth] / double($dbu)}]
 set profile_x [snap [expr {$core_east - $profile_width}] $site]
 place_macro -macro_name [$profile getName] -location [list $profile_x $core_south] -orientation MX -exact
+
+# Over the banks Metal2 and Metal4, the vertical layers, are blocked, so every
+# net between the read channel and the south of the slice runs through the
+# column east of the banks. Cells placed there would bring their own nets into
+# it (global routing overflowed by 8,713 with the column open), so the column
+# beside each bank is kept free of cells. The channel band between the banks
+# stays open across the full width.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set bank_east [expr {[[$bank0 getBBox] xMax] + $halo_x * $dbu}]
+set keep_outs [list \
+  [list [expr {[[$bank1 getBBox] yMin] - $halo_y * $dbu}] [expr {[[$bank1 getBBox] yMax] + $halo_y * $dbu}]] \
+  [list [expr {[[$bank0 getBBox] yMin] - $halo_y * $dbu}] [$core yMax]]]
+foreach keep_out $keep_outs {
+  lassign $keep_out south north
+  set blockage [odb::dbBlockage_create $block [expr {int($bank_east)}] [expr {int($south)}] [$core xMax] [expr {int($north)}]]
+  puts [format "Placement blockage (%.2f %.2f) to (%.2f %.2f)" [expr {$bank_east / double($dbu)}] [expr {$south / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {$north / double($dbu)}]]
+}
+
+# The read channel is an island for scan stitching, entered from the south
+# end of the column beside u_bank1
+set island [list [$core xMin] [[$bank1 getBBox] yMax] [$core xMax] [[$bank0 getBBox] yMin]]
+set mouth [list [expr {int(($bank_east + [$core xMax]) / 2)}] [expr {int([[$bank1 getBBox] yMin] - $halo_y * $dbu)}]]
+odb::dbStringProperty_create $block scan_island [list $island $mouth]
 
 foreach inst [list $bank0 $bank1 $profile] {
   $inst setPlacementStatus FIRM

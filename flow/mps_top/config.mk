@@ -36,11 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
 #
-# Four slices of 900 um and three channels of 20 um take 3,660 um, so with
-# 20 um margins the top is 3,700 um wide and, as a 2:1 rectangle, 1,850 um
-# high. Under the slices (1,501 um) that leaves a strip of about 310 um for the
+# Four slices of 1,055.04 um and three channels of 20 um take 4,280 um, so with
+# 20 um margins the top is 4,321 um wide and, as a 2:1 rectangle, 2,160 um
+# high. Under the slices (1,822 um) that leaves a strip of about 300 um for the
 # top's own logic and its three macros.
-SLICE_WIDTH = 900
+SLICE_WIDTH = 1055.04
 SLICE_CHANNEL = 20
 TOP_MARGIN_X = 20.16
 TOP_MARGIN_Y = 18.9
@@ -57,12 +57,13 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(COMMON)/tapcell.tcl
 export PDN_TCL = $(BLOCK)/pdn.tcl
 export MAKE_TRACKS = $(COMMON)/tracks.tcl
-export FASTROUTE_TCL = $(COMMON)/fastroute.tcl
+export FASTROUTE_TCL = $(BLOCK)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 16:clk_core 17:clk_core 18:clk_core 19:clk_sample
 export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK)/pins.tcl
@@ -70,8 +71,16 @@ export PLACE_DENSITY = 0.65
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Clock tree
+export COMMON_TCL_DIR = $(COMMON)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK)/clock.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
+# Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
+# so the rows are filled with plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
