@@ -32,7 +32,7 @@ COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/commo
 
 .PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
-  signoff-early signoff lint ci clean FORCE
+  signoff-early signoff views lint ci clean FORCE
 all: place-slice
 
 # Technology
@@ -59,7 +59,7 @@ SETTINGS_floorplan = DIE_AREA CORE_AREA ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES F
   POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL MACRO_PLACE_HALO TAPCELL_TCL PDN_TCL MAKE_TRACKS FASTROUTE_TCL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN TIE_SEPARATION
 SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL SCAN_CHAINS POST_DETAIL_PLACE_TCL IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS \
+  GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS SLEW_MARGIN CAP_MARGIN \
   TNS_END_PERCENT SETUP_SLACK_MARGIN
 SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
 
@@ -78,7 +78,7 @@ INPUTS_mps_top.place = $(call RESULTS,mps_top)/2_floorplan.odb $(call RESULTS,mp
 
 SETTINGS_cts = PRE_CTS_TCL POST_CTS_TCL CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN \
   SETUP_SLACK_MARGIN TNS_END_PERCENT
-SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT \
+SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SLEW_MARGIN CAP_MARGIN \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
@@ -263,6 +263,32 @@ check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
 	  test $$status -eq 1 && grep -Eq "^1 +clk_core .* FAIL$$" $(SCAN_BUILD)/selftest.log && \
 	  grep -q "scan shift: 3 passed, 1 failed" $(SCAN_BUILD)/selftest.log
 
+# Hand-off views
+#
+# GDS, abstract, timing views for each corner, netlist, parasitics and
+# constraints of both levels, under build/handoff/LEVEL.
+HANDOFF := build/handoff
+$(STAMPS)/mps_top.abstract.hash: $(STAMPS)/mps_top.final.done
+INPUTS_mps_top.abstract = $(call RESULTS,mps_top)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl
+$(STAMPS)/mps_top.abstract.done: $(STAMPS)/mps_top.abstract.hash
+	for corner in slow typ fast; do \
+	  $(call ORFS,mps_top) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_STAGE=6_final || exit 1; \
+	done
+	touch $@
+
+views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
+	for level in mps_slice mps_top; do \
+	  results=$(BUILD)/results/ihp-sg13g2/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	ls -l $(HANDOFF)/*
+
 # Sign-off
 #
 # Both levels to GDS and views, the signoff command on each level, then the
@@ -270,7 +296,7 @@ check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
   check-ir-sum check-hier-selftest
-signoff: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.final.done
+signoff: views
 	@failed=""; \
 	for config in mps_slice mps_top; do \
 	  signoff run signoff/$$config.toml >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \

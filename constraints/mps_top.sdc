@@ -32,7 +32,11 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The block's timing views are written without the input driver, because the
+# chip times the real driver of each pin.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -525,30 +525,33 @@ The outline below is the one fixed at RTL freeze (see the README). It comes
 from the first full layout pass, not from the planning count of 17,000 cells.
 
 Slice. The macros take 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2.
-After the clock tree the first pass had 649,660 um2 of cells, which we take
-up to 660,000 um2 for the repair that routing adds. At 56% utilization the
-core needs (660,000 + 381,021) / 0.56 = 1,859,000 um2. The width follows from
-the top, whose four slices in a row and 300 um logic strip must make a 2:1
-rectangle: a core of 1,034.88 x 1,799.28 um, a slice of 1,055.04 x 1,821.96 um.
+The first pass routed 643,027 um2 of cells (run ``pass1-slice``), so at 56%
+utilization the core needs (643,027 + 381,021) / 0.56 = 1,828,700 um2. The
+width follows from the top, whose four slices in a row over a logic strip of
+about 300 um must make a 2:1 rectangle. That gives a core of 1,027.20 x
+1,780.38 um (471 rows) and a slice of 1,047.36 x 1,803.06 um.
 
-``u_bank0`` sits against the north edge with its pins facing south, and
-``u_bank1`` below it mirrored with its pins facing north, so both banks face
-one read channel (60 um) that holds the write side, both bank output
-registers and the two select registers. Metal1 to Metal4, which carry every
-vertical track, are blocked over a bank. The two 32-bit streams, the samples,
-addresses and status (about 100 nets) therefore leave the channel through the
-column east of the banks, 340 um wide. That column holds no cells, because
-cells placed there bring their own nets into it: with the column open, global
-routing overflowed by 8,713 beside ``u_bank1`` (run first-pass, attempt 1).
-For the same reason the scan chains enter and leave the channel once, at the
-column's south end, instead of wherever a chain's strip meets the banks. The
+The banks stand in the middle of the slice's width. ``u_bank0`` sits
+against the north edge with its pins facing south, and ``u_bank1`` below it
+mirrored with its pins facing north, so both banks face one read channel (60
+um) that holds the write side, both bank output registers and the two select
+registers. Metal1 to Metal4, which carry every vertical track, are blocked
+over a bank. The two 32-bit streams, the samples, addresses and status (about
+100 nets) therefore leave the channel through the columns on either side of
+the banks, each about 160 um wide. The columns hold no cells, because cells
+placed there bring their own nets into them, and there is one on each side
+because the global router did not detour the 700 um that a single column
+east of the banks asked of some nets (*First full pass, slice global
+routing* in ``runs/``). For the same reason the scan chains enter and leave
+the channel once, at the south end of the east column, instead of wherever a
+chain's strip meets the banks. The
 correlator array fills the middle with the delay line running through it, and
 ``u_profile`` stands in the south-east corner with its pins facing north
 toward the squarer. The slice's pins use the rest of the south edge.
 
-Top. Four slices of 1,055.04 um and three channels of 20 um take 4,280 um,
-so the top is 4,320.48 x 2,160.24 um (2:1). The slices stand in a row along
-the north side. The top's logic is a strip of about 300 um along the south
+Top. Four slices of 1,047.36 um and three channels of 20 um take 4,249 um,
+so the top is 4,289.76 x 2,144.88 um (2:1). The slices stand in a row along
+the north side. The top's logic is a strip of about 304 um along the south
 side, under the slices' pin edges. Its west end holds the command decoder,
 ``u_context`` and the sample input registers, the middle holds the
 scheduler, the adder tree, ``u_cprofile`` and the peak selector, and the east

@@ -15,8 +15,8 @@ import odb
 
 # Macro, its orientation and the edges it stands against
 MACROS = {
-    "u_bank0": ("R0", "pins facing south", {"north", "west"}),
-    "u_bank1": ("MX", "pins facing north", {"west"}),
+    "u_bank0": ("R0", "pins facing south", {"north", "centre"}),
+    "u_bank1": ("MX", "pins facing north", {"centre"}),
     "u_profile": ("MX", "pins facing north", {"south", "east"}),
 }
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
@@ -126,13 +126,14 @@ def main():
             "south": box.yMin() - core.yMin() < ROW * dbu,
             "west": box.xMin() - core.xMin() < dbu,
             "east": core.xMax() - box.xMax() < dbu,
+            "centre": abs((box.xMin() - core.xMin()) - (core.xMax() - box.xMax())) < 2 * dbu,
         }
         report.item(f"macro/{wrapper}/orientation", inst.getOrient() == orient,
                     f"{inst.getOrient()}, {facing} wants {orient}" if inst.getOrient() != orient
                     else f"{orient}, {facing}")
         missing = sorted(edge for edge in edges if not against[edge])
         report.item(f"macro/{wrapper}/place", not missing and inst.isFixed(),
-                    f"at ({box.xMin() / dbu:.2f} {box.yMin() / dbu:.2f})" + (f", not against the {' and '.join(missing)} edge" if missing else "")
+                    f"at ({box.xMin() / dbu:.2f} {box.yMin() / dbu:.2f})" + (f", not {' and '.join('centred' if edge == 'centre' else 'against the ' + edge + ' edge' for edge in missing)}" if missing else "")
                     + ("" if inst.isFixed() else ", not fixed"))
         keep_outs.append((wrapper, box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y))
     bank0, bank1 = macro_of(block, "u_bank0"), macro_of(block, "u_bank1")
@@ -140,6 +141,11 @@ def main():
         channel = (bank0.getBBox().yMin() - bank1.getBBox().yMax()) / dbu
         report.item("macro/read_channel", bank1.getBBox().yMax() < bank0.getBBox().yMin() and channel >= 2 * halo_y / dbu,
                     f"{channel:.2f} um between the banks' pin faces")
+
+    # The columns beside the banks hold no cells either
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        keep_outs.append(("the bank columns", box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
     intruders = []
     for inst in block.getInsts():

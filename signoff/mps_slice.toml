@@ -13,6 +13,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The slice is tested where it stands, in the top's bench, which needs the
+# top's own SRAM models too
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mps_slice.sdc"]
@@ -32,10 +40,6 @@ scheme = "synchroniser"
 from = ["*wr_count_gray*", "*wr_running*"]
 reason = "Gray-coded chip count and the sample domain's running flag, each into a two-stage mps_sync on clk_core"
 
-[[crossing]]
-scheme = "other"
-from = ["*u_bank0*u_mem", "*u_bank1*u_mem"]
-reason = "two-port chip-buffer bank: port A writes on clk_sample, port B reads on clk_core; the window check keeps every read at least 80 chips away from the writer"
 
 # Port budgets of the partition's own: every port is registered inside the
 # slice and at the top, so the top's side of each path gets 60% of the period.

@@ -2,9 +2,9 @@
 #
 # The tree builder gives macros a tree of their own, balanced only coarsely
 # against the registers. We take every SRAM clock pin off its net before the
-# tree is built (PRE_CTS_TCL) and, once it is built, hang each pin on the leaf
-# net of the registers that take its read data (or, for a write-only port, of
-# the registers that drive its inputs). The SRAM then sees the clock in the same
+# tree is built (PRE_CTS_TCL) and, once it is built, give each pin a buffer of
+# its own beside the leaf buffer of the registers that take its read data (or,
+# for a write-only port, of the registers that drive its inputs). The SRAM then sees the clock in the same
 # cycle phase as the registers it talks to, or slightly ahead of them where
 # those registers sit behind a clock gate.
 
@@ -129,7 +129,7 @@ proc macro_clock_free_net {register} {
   error "no clock port above [$register getName]"
 }
 
-# After the tree: each pin onto its registers' commonest free clock net
+# After the tree: each pin beside its registers' commonest free clock net
 proc macro_clock_attach {max_fanout} {
   foreach entry $::macro_clock_pins {
     lassign $entry inst port registers
@@ -140,38 +140,39 @@ proc macro_clock_attach {max_fanout} {
     }
     set choices [lsort -stride 2 -index 1 -integer -decreasing $counts]
     set block [ord::get_db_block]
+
+    # A buffer of the leaf's own type beside the leaf's driver, so that the
+    # macro's clock pin, a large load, does not slow the registers' edge
+    set leaf [$block findNet [lindex $choices 0]]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
     set chosen ""
-    foreach {name count} $choices {
-      set net [$block findNet $name]
-      if {[llength [$net getITerms]] - 1 < $max_fanout} {
-        set chosen $net
-        break
+    if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+      set parent [[$driver findITerm A] getNet]
+      if {[llength [$parent getITerms]] - 1 < $max_fanout} {
+        set name "macro_clock_[string map {/ _} [$inst getName]]_$port"
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        set chosen [odb::dbNet_create $block ${name}_net]
+        $chosen setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $chosen
+        set pin_box [[$inst findITerm ${port}_CLK] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        puts "Macro clock: $name added on [$parent getName] beside [$driver getName]"
       }
     }
 
-    # Leaves full: a buffer of the leaf's own type beside its driver
+    # Parent full: onto the leaf itself, if it has room
+    if {$chosen eq "" && [llength [$leaf getITerms]] - 1 < $max_fanout} {
+      set chosen $leaf
+    }
     if {$chosen eq ""} {
-      set leaf [$block findNet [lindex $choices 0]]
-      set driver ""
-      foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        error "no leaf with room and no leaf buffer for [$inst getName]/${port}_CLK"
-      }
-      set parent [[$driver findITerm A] getNet]
-      set name "macro_clock_[string map {/ _} [$inst getName]]_$port"
-      set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-      set chosen [odb::dbNet_create $block ${name}_net]
-      $chosen setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm X] connect $chosen
-      set pin_box [[$inst findITerm ${port}_CLK] getBBox]
-      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-      $buffer setPlacementStatus PLACED
-      puts "Macro clock: $name added on [$parent getName]"
+      error "no room on the clock tree for [$inst getName]/${port}_CLK"
     }
 
     [$inst findITerm ${port}_CLK] connect $chosen

@@ -196,6 +196,15 @@ dict for {clock indexes} $chains {
     # stitch
     set index [lindex $indexes $strip]
     set previous [scan_net_of $block "scan_in\[$index\]"]
+
+    # Behind a port buffer the chain starts at the buffer's output
+    set loads [$previous getITerms]
+    if {[llength $loads] == 1} {
+      set port_buffer [[lindex $loads 0] getInst]
+      if {[string match sg13g2_buf* [[$port_buffer getMaster] getName]]} {
+        set previous [[$port_buffer findITerm X] getNet]
+      }
+    }
     foreach inst $placed {
       [$inst findITerm SCE] connect $scan_enable
       [$inst findITerm SCD] connect $previous
@@ -207,33 +216,28 @@ dict for {clock indexes} $chains {
       }
     }
 
-    # The last flop drives scan_out in place of the RTL's tie cell. A chain
-    # stitched before leaves the port on its old last flop's output, whose
-    # other loads stay.
+    # The last flop drives scan_out in place of the RTL's tie cell, or, once
+    # the placer has buffered the port, drives that port buffer.
     set port [$block findBTerm "scan_out\[$index\]"]
     set tied [$port getNet]
+    set port_buffer ""
     foreach iterm [$tied getITerms] {
       set inst [$iterm getInst]
       if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
         $iterm disconnect
         odb::dbInst_destroy $inst
+      } elseif {[$iterm isOutputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        set port_buffer $inst
       }
     }
-    $port disconnect
-    $port connect $previous
-
-    # A port buffer that the placer put on the old chain end now drives nothing
-    while {![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
-      set only [lindex [$tied getITerms] 0]
-      set driver [$only getInst]
-      if {![$only isOutputSignal] || ![string match sg13g2_buf* [[$driver getMaster] getName]]} break
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $tied
-      set tied $input
-    }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-      odb::dbNet_destroy $tied
+    if {$port_buffer ne ""} {
+      [$port_buffer findITerm A] connect $previous
+    } else {
+      $port disconnect
+      $port connect $previous
+      if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+        odb::dbNet_destroy $tied
+      }
     }
     puts "Scan chain $index on $clock: [llength $placed] flops"
   }

@@ -36,16 +36,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
 #
-# The outline holds the first full pass's cells after the clock tree
-# (649,660 um2, taken up to 660,000 for routing repair) and the macros,
-# 2 x 685.49 x 219.77 + 416.64 x 191.34 = 381,021 um2, at 56% utilization,
-# which needs 1,859,000 um2 of core. The width is the one at which four
-# slices in a row with 20 um channels, over a 300 um strip for the top's own
-# logic, make the top a 2:1 rectangle (doc/plan.rst, Floorplan).
-SLICE_CELL_AREA = 660000
+# RTL freeze outline. The core holds the first full pass's routed cells
+# (643,027 um2) and the macros, 2 x 685.49 x 219.77 + 416.64 x 191.34 =
+# 381,021 um2, at 56% utilization, which needs 1,828,700 um2. The width is the
+# one at which four slices in a row with 20 um channels, over a 300 um strip
+# for the top's own logic, make the top a 2:1 rectangle (doc/plan.rst,
+# Floorplan).
+SLICE_CELL_AREA = 643027
 SLICE_MACRO_AREA = 381021
 SLICE_UTILIZATION = 0.56
-SLICE_WIDTH = 1055.04
+SLICE_WIDTH = 1047.36
 # core margins on the site and row grid
 SLICE_MARGIN_X = 10.08
 SLICE_MARGIN_Y = 11.34
@@ -72,6 +72,12 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 0:clk_core 1:clk_core 2:clk_core 3:clk_sample
 export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
 export PLACE_DENSITY = 0.65
+# Repair leaves a margin on Liberty's slew and capacitance limits: the SRAM
+# address pins' limit is tighter at the typical corner than at the slow one
+# that the flow repairs, and antenna diodes added after repair load the nets
+# again. Without it sign-off found 22 pins over the slew limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Clock tree

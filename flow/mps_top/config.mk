@@ -36,11 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # Floorplan
 #
-# Four slices of 1,055.04 um and three channels of 20 um take 4,280 um, so with
-# 20 um margins the top is 4,321 um wide and, as a 2:1 rectangle, 2,160 um
-# high. Under the slices (1,822 um) that leaves a strip of about 300 um for the
+# Four slices of 1,047.36 um and three channels of 20 um take 4,249 um, so with
+# 20 um margins the top is 4,290 um wide and, as a 2:1 rectangle, 2,145 um
+# high. Under the slices (1,803 um) that leaves a strip of about 304 um for the
 # top's own logic and its three macros.
-SLICE_WIDTH = 1055.04
+SLICE_WIDTH = 1047.36
 SLICE_CHANNEL = 20
 TOP_MARGIN_X = 20.16
 TOP_MARGIN_Y = 18.9
