@@ -3,3 +3,9 @@ trial-1,2026-12-23,mps_slice,detailed placement,-12.65 (+0.34 functional),-2072,
 trial-1,2026-12-23,mps_top,detailed placement,-3.08,-39.7,-4.79 (slice abstract),not routed,not routed,21871,385790,trial_placement.rst
 trial-2,2026-12-23,mps_slice,detailed placement,+1.06,0,-0.52 (ideal clocks),not routed,not routed,23369,531518,trial_placement.rst
 trial-2,2026-12-23,mps_top,detailed placement,-3.82 (+0.93 own registers),-43.0,-4.88 (slice view),not routed,not routed,21871,385830,trial_placement.rst
+pass1-A1,2026-12-23,mps_slice,global route (overflow),,,,8713,not routed,23369,531518,first_pass.rst
+pass1-A2,2026-12-23,mps_slice,global route (overflow),,,,690,not routed,,,first_pass.rst
+pass1-A4,2026-12-23,mps_slice,global route (overflow),,,,54722,not routed,,,first_pass.rst
+pass1-A5,2026-12-23,mps_slice,global route (overflow),,,,480,not routed,,,first_pass.rst
+pass1,2026-12-23,mps_slice,GDS and sign-off,+0.622,0,+0.017,0,0,23692,534328,pass2_slice.rst
+pass2,2026-12-24,mps_slice,GDS and sign-off,+0.410,0,+0.016,0,0,23747,534847,pass2_slice.rst

@@ -77,9 +77,19 @@ export PRE_CTS_TCL = $(BLOCK)/clock_pre.tcl
 export POST_CTS_TCL = $(BLOCK)/clock.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# As in the slice, the tree is built without double-spacing rules, which
+# global routing otherwise drops net by net in rounds of 30 iterations
+# (GRT-0273). CTS_ARGS replaces the flow's own arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
 
 # Routing
+#
+# Global routing ends with about 20 of overflow east of u_cprofile, which the
+# detailed router clears, so the stage goes on with it. The first pass takes
+# this to get the top routed at all; the overflow is listed as open.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
 # Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
 # so the rows are filled with plain fill cells only.

@@ -4,8 +4,8 @@
 # with plain channels between them; their pins on the south edge face the
 # top's logic strip. The top's own SRAMs lie along the south core edge,
 # mirrored so that their pins face north into the strip: u_context under the
-# command decoder in the west, u_cprofile in the middle by the adder tree and
-# peak selector, u_fingers in the east by the DLL and the report queue.
+# command decoder in the west with u_cprofile beside it, u_fingers in the east
+# by the DLL and the report queue.
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -33,10 +33,12 @@ for {set index 0} {$index < 4} {incr index} {
 set context [top_macro u_context]
 place_macro -macro_name [$context getName] -location [list $core_west $core_south] -orientation MX -exact
 
+# In the middle of the strip u_cprofile left too few horizontal tracks for
+# everything that crosses from the west end to the east end (global routing
+# overflowed by about 2,000 over it), so it stands beside u_context.
 set cprofile [top_macro u_cprofile]
-set width [expr {[[$cprofile getMaster] getWidth] / double($dbu)}]
-set middle [snap [expr {($core_west + $core_east - $width) / 2}] $site]
-place_macro -macro_name [$cprofile getName] -location [list $middle $core_south] -orientation MX -exact
+set context_east [expr {[[$context getBBox] xMax] / double($dbu)}]
+place_macro -macro_name [$cprofile getName] -location [list [snap [expr {$context_east + 10}] $site] $core_south] -orientation MX -exact
 
 set fingers [top_macro u_fingers]
 set width [expr {[[$fingers getMaster] getWidth] / double($dbu)}]
