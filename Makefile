@@ -295,7 +295,7 @@ views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
 # project's own checks. Every step runs; make fails at the end if any failed.
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
-  check-ir-sum check-hier-selftest
+  check-ir-sum check-hier-selftest bench-selftest
 signoff: views
 	@failed=""; \
 	for config in mps_slice mps_top; do \
@@ -413,3 +413,22 @@ check-hier-selftest: | $(HIER_KIT)
 	  status=$$?; cat $(HIER)/selftest/ir_sum.log; \
 	  test $$status -eq 1 && grep -q "FAIL VDD: 36.60 mV summed, limit 36.0 mV" $(HIER)/selftest/ir_sum.log
 	@echo "hierarchy self-tests: each check refused its bad input"
+
+# Testbench self-test
+#
+# Each patch breaks one rule of the interface in a copy of the RTL, and the named run of
+# the top-level testbench must fail on it with the message of that rule.
+BENCH_SELFTEST = build/bench/selftest
+bench_refuses = python3 scripts/bench_selftest.py --patch tests/cases/$(1).patch --run "$(2)" --out $(BENCH_SELFTEST)/$(1) \
+  >$(BENCH_SELFTEST)/$(1).log 2>&1; \
+  status=$$?; cat $(BENCH_SELFTEST)/$(1).log; \
+  test $$status -eq 1 && grep -q "$(3)" $(BENCH_SELFTEST)/$(1).log
+
+.PHONY: bench-selftest
+
+bench-selftest:
+	mkdir -p $(BENCH_SELFTEST)
+	$(call bench_refuses,bench_window_span,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
+	$(call bench_refuses,bench_count_gray,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
+	$(call bench_refuses,bench_readout_yield,test=backpressure seed=1,BENCH FAIL .*the first search gave)
+	@echo "bench self-test: every patch was refused"

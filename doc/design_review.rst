@@ -31,8 +31,9 @@ Plan review
      - high
      - The shadow sits in the array beside the delay line and is fed by the
        prefetch stream's 32-bit register, so about 100 nets cross.
-     - slice global route, congestion map beside ``u_bank1`` (not run yet;
-       the trial runs stop at placement)
+     - slice global route (*First full pass, slice global routing*): about
+       100 nets cross the banks. They needed a cell-free column on each side
+       of the centred banks; run ``pass2`` routed with no overflow.
    * - 3
      - The second dump's read-modify-write needs two profile accesses per
        cycle on a single-port macro.
@@ -75,7 +76,9 @@ Plan review
      - medium
      - ``test_mode`` bypasses every reset synchronizer and release register;
        none is in a chain.
-     - scan shift simulation of every chain (not written yet)
+     - scan shift simulation of every chain (``make check-scan-slice``,
+       passes on the routed slice in run ``pass2``; the top's chains have not
+       been run)
    * - 9
      - A registered ``rpt_ready`` repeats a report.
      - medium

@@ -21,6 +21,16 @@ module mps_tb;
   localparam int EPOCH_TIMEOUT = 400;
   localparam int EPOCH_OFFSETS = 64;
 
+  // WAIT_TIMEOUT at the window edges, and the core cycles for a stopped stream to settle
+  localparam int EDGE_TIMEOUT = 200;
+  localparam int STOP_SETTLE = 60;
+
+  // rpt_ready low time of the repeated searches. It is given twice, half a pass apart, so that
+  // one of the held read-outs meets a read-modify-write whatever the phase of the passes.
+  localparam int REPEAT_STALL = 8000;
+
+  localparam int SAMPLES_UNLIMITED = 32'h7fff_ffff;
+
   localparam int READY_HIGH = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_LOW = 2;
@@ -126,6 +136,7 @@ module mps_tb;
   bit         stream_free;
   int         samples_sent;
   int         sample_pace;
+  int         sample_limit;
   int         pace_count;
   int         release_edges;
   logic [3:0] antenna_on;
@@ -259,7 +270,7 @@ module mps_tb;
       smp_i <= $urandom;
       smp_q <= $urandom;
     end else begin
-      if (pace_count == 0 && (samples_sent < stream_lines || stream_free)) begin
+      if (pace_count == 0 && samples_sent < sample_limit && (samples_sent < stream_lines || stream_free)) begin
         if (samples_sent < stream_lines)
           line = stream[samples_sent];
         else
@@ -600,6 +611,18 @@ module mps_tb;
 
   task automatic wait_chips(input int count);
     wait_samples(2 * count);
+  endtask
+
+  // Holds the stream at a chip count until resume_stream. The wait afterwards covers the
+  // sample input register, the write pipeline and the count synchronizer with room to spare.
+  task automatic stop_stream(input int count);
+    sample_limit = 2 * count;
+    wait_samples(2 * count);
+    repeat (STOP_SETTLE) @(posedge clk_core);
+  endtask
+
+  task automatic resume_stream();
+    sample_limit = SAMPLES_UNLIMITED;
   endtask
 
   task automatic wait_case_reports(input int count);
@@ -1036,6 +1059,76 @@ module mps_tb;
       fail({"the ", name, " case ended before rpt_ready was held low"});
   endtask
 
+  // Searches of one window over a stopped stream must all report alike, the first one with
+  // rpt_ready high and the others through a stall. The stall makes the slice read-outs of
+  // later searches wait until passes of the searches behind them are running, and a read-out
+  // must then give way to each pass's read-modify-write (REMBANG-MPS interface, "Where
+  // requests meet").
+  task automatic repeated_searches(input int searches, input int low_cycles);
+    logic [5:0] user;
+    logic [63:0] reference [$];
+    logic [63:0] found [$];
+    logic [63:0] wanted;
+    int first;
+    int index;
+    int number;
+    int compared;
+    user = 6'd9;
+    power_on("");
+    sample_pace = 1;
+    // Every pass of a window 700 chips behind the stopped count is present
+    stop_stream(800);
+    send_context(user, random_state(), random_state(), window_behind(700));
+    first = log_data.size();
+    number = searches_decoded;
+    send_search(user);
+    wait_done(number, 2 * PASSES * PASS_CHIPS, index);
+    if (done_status(log_data[index]) != ST_DONE)
+      fail($sformatf("DONE %016h: the first search over the stopped stream failed", log_data[index]));
+    for (int i = first; i <= index; i++) begin
+      if (report_type(log_data[i]) == RPT_PEAK || report_type(log_data[i]) == RPT_DONE)
+        reference.push_back(log_data[i]);
+    end
+
+    first = log_data.size();
+    fork
+      for (int k = 0; k < searches; k++)
+        send_search(user);
+    join_none
+    do
+      @(negedge clk_core);
+    while (rpt_valid !== 1'b1 || report_type(rpt_data) != RPT_PEAK);
+    ready_mode = READY_LOW;
+    repeat (low_cycles) @(posedge clk_core);
+    ready_mode = READY_HIGH;
+    wait_done(number + searches, 4 * searches * PASSES * PASS_CHIPS, index);
+
+    compared = 0;
+    for (int i = first; i <= index; i++) begin
+      if (report_type(log_data[i]) == RPT_PEAK) begin
+        found.push_back(log_data[i]);
+      end else if (report_type(log_data[i]) == RPT_DONE) begin
+        found.push_back(log_data[i]);
+        compared++;
+        if (found.size() != reference.size())
+          fail($sformatf("DONE %016h after %0d PEAK reports, the first search gave %0d",
+                         log_data[i], found.size() - 1, reference.size() - 1));
+        foreach (found[j]) begin
+          wanted = reference[j];
+          if (report_type(wanted) == RPT_DONE)
+            wanted[15:0] = 16'(number + compared);
+          if (found[j] !== wanted)
+            fail($sformatf("report %016h of search %0d, the first search gave %016h",
+                           found[j], number + compared, wanted));
+        end
+        found.delete();
+      end
+    end
+    if (compared != searches)
+      fail($sformatf("%0d of %0d repeated searches reported", compared, searches));
+    resume_stream();
+  endtask
+
   // Backpressure delays searches only, so the reports must not change. The streams of both
   // cases end before the writer could reach a window that is still to be read, however long
   // the stall. In the spread case rpt_ready stays low from the first PEAK report of user 34
@@ -1046,6 +1139,9 @@ module mps_tb;
     command_gaps = 1'b1;
     stalled_case("order", 3000);
     stalled_case("spread", 20000);
+    command_gaps = 1'b0;
+    repeated_searches(5, REPEAT_STALL);
+    repeated_searches(5, REPEAT_STALL + PASS_CHIPS / 2);
   endtask
 
   // Core reset alone while a search runs and a CONTEXT packet is cut short. The case's user
@@ -1231,10 +1327,36 @@ module mps_tb;
     finish_case();
   endtask
 
+  // One search over a stopped stream, with its window start the given number of chips behind
+  // the chip count. The window start is congruent to offset modulo 4.
+  task automatic edge_search(input logic [5:0] user, input int distance, input int offset,
+                             output logic [63:0] done);
+    int count;
+    int number;
+    int index;
+    count = chips() + 40;
+    count += (distance + offset - count) & 3;
+    stop_stream(count);
+    send_context(user, random_state(), random_state(), 14'(count - distance));
+    number = searches_decoded;
+    send_search(user);
+    wait_done(number, PASSES * (PASS_CHIPS + EDGE_TIMEOUT) + 2000, index);
+    done = log_data[index];
+    resume_stream();
+  endtask
+
+  task automatic expect_done(input logic [63:0] done, input logic [3:0] status, input int passes,
+                             input string what);
+    if (done_status(done) != status || done_passes(done) != passes)
+      fail($sformatf("DONE %016h: %s must end with status %0d after %0d passes", done, what, status, passes));
+  endtask
+
   // A window overwritten before its search, and a stopped antenna that never fills one
   task automatic run_windows();
     logic [5:0] lost_user;
     logic [5:0] stopped_user;
+    logic [5:0] edge_user;
+    logic [63:0] done;
     int number;
     int index;
     int stopped_chips;
@@ -1243,6 +1365,7 @@ module mps_tb;
     run_case("window_late");
     lost_user = free_user(0);
     stopped_user = free_user(1);
+    edge_user = free_user(2);
     stream_free = 1'b1;
 
     sample_pace = 1;
@@ -1254,6 +1377,22 @@ module mps_tb;
     wait_done(number, 600, index);
     if (done_status(log_data[index]) != ST_LOST || done_passes(log_data[index]) != 0)
       fail($sformatf("DONE %016h: a search on an overwritten window must end with status 1", log_data[index]));
+
+    // Each edge of the window check, with the stream stopped so that the chip count is exact.
+    // A search whose first pass is just present runs that pass, and its second pass, which
+    // starts WORDS_PER_PASS chips later, times out. The two window offsets end the count on
+    // each value of its two low bits.
+    send_config(8'h02, 31'(EDGE_TIMEOUT));
+    for (int offset = 0; offset < 4; offset += 2) begin
+      edge_search(edge_user, PASS_SPAN - 1, offset, done);
+      expect_done(done, ST_TIMEOUT, 0, "a window one chip short");
+      edge_search(edge_user, PASS_SPAN, offset, done);
+      expect_done(done, ST_TIMEOUT, 1, "a window just present");
+    end
+    edge_search(edge_user, LOST_DISTANCE, 0, done);
+    expect_done(done, ST_LOST, 0, "a window just lost");
+    edge_search(edge_user, LOST_DISTANCE - 1, 0, done);
+    expect_done(done, ST_DONE, PASSES, "a window one chip short of lost");
 
     send_config(8'h02, 31'd1500);
     sample_pace = 2;
@@ -1442,6 +1581,7 @@ module mps_tb;
     stream_free = 1'b0;
     samples_sent = 0;
     sample_pace = 4;
+    sample_limit = SAMPLES_UNLIMITED;
     pace_count = 0;
     release_edges = 0;
     antenna_on = 4'hf;
