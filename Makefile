@@ -71,7 +71,7 @@ INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULT
 INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
   $(wildcard $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).spef)
 INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash
-INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc \
+INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc $(call RESULTS,mps_slice)/mps_slice.lef \
   $(COMMON_TCL) flow/mps_top/setup.tcl flow/mps_top/floorplan.tcl flow/mps_top/pdn.tcl
 INPUTS_mps_top.place = $(call RESULTS,mps_top)/2_floorplan.odb $(call RESULTS,mps_top)/2_floorplan.sdc flow/mps_top/setup.tcl flow/mps_top/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
@@ -82,17 +82,21 @@ SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
-SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS
+SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_SLEW ECO_DATA_BUFFER \
+  SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 
 define layout_inputs
 INPUTS_$(1).cts = $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.sdc flow/$(1)/clock_pre.tcl flow/$(1)/clock.tcl \
   flow/common/macro_clock.tcl $(2)
 INPUTS_$(1).grt = $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc flow/common/fastroute.tcl $(3)
 INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc
-INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc
+INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl
 endef
 $(eval $(call layout_inputs,mps_slice))
-$(eval $(call layout_inputs,mps_top,,flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
+# The top's tree and timing repair read the slice's timing views, and its
+# floorplan the slice's abstract
+SLICE_RESULTS = $(call RESULTS,mps_slice)
+$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
 
 # Synthesis, floorplan and placement of a block
 define block_stages
@@ -130,7 +134,11 @@ $(STAMPS)/$(1).route.done: $(STAMPS)/$(1).route.hash
 
 $(STAMPS)/$(1).final.hash: $(STAMPS)/$(1).route.done
 $(STAMPS)/$(1).final.done: $(STAMPS)/$(1).final.hash
-	$(call ORFS,$(1)) do-finish do-gds
+	$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc
+	if [ -n "$$$$($(call print_settings,$(1),ECO_TCL) | sed -n 's/^ECO_TCL: *//p')" ]; then \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract && \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco; fi
+	$(call ORFS,$(1)) do-6_final.sdc do-6_report elapsed do-gds
 	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/6_final.odb routing 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_final.txt
 	touch $$@
 endef
@@ -228,14 +236,6 @@ SRAM_MODELS = $(addprefix build/kit/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2
 lint: $(KIT)
 	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD --top-module mps_top $(call design_files,mps_top) \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v $(SRAM_MODELS) 2>&1 | grep -v "^ " | grep rtl/ || true
-
-# Timing ECO on a routed block, with sign-off's parasitics:
-# make eco-slice ECO_SPEF_SLOW=... ECO_SPEF_FAST=...
-eco-%:
-	$(call ORFS,mps_$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_DB=$(CURDIR)/$(call RESULTS,mps_$*)/6_final.odb ECO_SDC=$(CURDIR)/constraints/mps_$*.sdc \
-	  ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) \
-	  ECO_OUT=$(CURDIR)/$(call RESULTS,mps_$*)/6_1_eco.odb
 
 # Scan shift
 #

@@ -99,3 +99,14 @@ export HOLD_SLACK_MARGIN = 0.05
 # Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Sign-off ECO, run by the final stage on the routed database: clock sinks
+# over ECO_CLOCK_SLEW at the slow corner get a buffer beside them (sign-off
+# holds clock pins to 150 ps at the typical corner), and data nets over
+# ECO_DATA_SLEW (72% of the kit's 2.507 ns at the slow corner) a buffer beside
+# their driver.
+export ECO_TCL = $(COMMON)/eco.tcl
+export ECO_CLOCK_SLEW = 0.15
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_DATA_SLEW = 1.8
+export ECO_DATA_BUFFER = sg13g2_buf_8

@@ -3,9 +3,9 @@
 # The four slices stand in a row along the north side, slice 0 in the west,
 # with plain channels between them; their pins on the south edge face the
 # top's logic strip. The top's own SRAMs lie along the south core edge,
-# mirrored so that their pins face north into the strip: u_context under the
-# command decoder in the west with u_cprofile beside it, u_fingers in the east
-# by the DLL and the report queue.
+# mirrored so that their pins face north into the strip: u_cprofile at the
+# west end with u_context beside it under the command decoder, u_fingers in
+# the east by the DLL and the report queue.
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -30,15 +30,20 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # SRAMs, west to east
-set context [top_macro u_context]
-place_macro -macro_name [$context getName] -location [list $core_west $core_south] -orientation MX -exact
-
-# In the middle of the strip u_cprofile left too few horizontal tracks for
-# everything that crosses from the west end to the east end (global routing
-# overflowed by about 2,000 over it), so it stands beside u_context.
+#
+# u_cprofile is the tall one (191 um of the strip's 302). Anywhere in the strip
+# everything that crosses from west to east must pass over it on Metal5 or
+# through the 111 um above it: in the middle global routing overflowed by
+# about 2,000, and beside u_context (x 815 to 1,231 um) still by 23 at its
+# north-east corner. At the strip's west end nothing lies west of it but the
+# west pins, which enter above it, so it stands there, with u_context (64 um
+# high) beside it under the command decoder.
 set cprofile [top_macro u_cprofile]
-set context_east [expr {[[$context getBBox] xMax] / double($dbu)}]
-place_macro -macro_name [$cprofile getName] -location [list [snap [expr {$context_east + 10}] $site] $core_south] -orientation MX -exact
+place_macro -macro_name [$cprofile getName] -location [list $core_west $core_south] -orientation MX -exact
+set cprofile_east [expr {[[$cprofile getBBox] xMax] / double($dbu)}]
+
+set context [top_macro u_context]
+place_macro -macro_name [$context getName] -location [list [snap [expr {$cprofile_east + 10}] $site] $core_south] -orientation MX -exact
 
 set fingers [top_macro u_fingers]
 set width [expr {[[$fingers getMaster] getWidth] / double($dbu)}]

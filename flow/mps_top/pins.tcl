@@ -1,7 +1,8 @@
 # Top pins
 #
-# Samples, commands, the sample clock and the resets enter on the west edge and
-# the reports leave on the east edge, both within the logic strip. clk_core
+# Samples, commands, the sample clock and the resets enter on the west edge,
+# above u_cprofile, and the reports leave on the east edge, both within the
+# logic strip. clk_core
 # enters in the middle of the south edge, with the test pins beside it.
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -13,7 +14,8 @@ set strip 300.0
 set middle [expr {$width / 2}]
 
 set west [top_pins {clk_sample rst_sample_n rst_core_n smp_valid smp_i smp_q cmd_valid cmd_data cmd_ready}]
-set_io_pin_constraint -region "left:20-$strip" -pin_names $west
+# u_cprofile fills the strip's west end up to 210 um, and its halo to 220
+set_io_pin_constraint -region "left:222-318" -pin_names $west
 foreach bus {smp_i smp_q cmd_data} {
   set_io_pin_constraint -group -order -pin_names [top_pins $bus]
 }
