@@ -90,13 +90,13 @@ INPUTS_$(1).cts = $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.
   flow/common/macro_clock.tcl $(2)
 INPUTS_$(1).grt = $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc flow/common/fastroute.tcl $(3)
 INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc
-INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl
+INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl $(4)
 endef
 $(eval $(call layout_inputs,mps_slice))
 # The top's tree and timing repair read the slice's timing views, and its
 # floorplan the slice's abstract
 SLICE_RESULTS = $(call RESULTS,mps_slice)
-$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
+$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl,flow/mps_top/eco.tcl))
 
 # Synthesis, floorplan and placement of a block
 define block_stages
@@ -137,7 +137,8 @@ $(STAMPS)/$(1).final.done: $(STAMPS)/$(1).final.hash
 	$(call ORFS,$(1)) do-6_1_fill do-6_1_fill.sdc
 	if [ -n "$$$$($(call print_settings,$(1),ECO_TCL) | sed -n 's/^ECO_TCL: *//p')" ]; then \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract && \
-	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_1_eco; fi
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$$$$($(call print_settings,$(1),ECO_TCL) | sed -n 's/^ECO_TCL: *//p') \
+	    RUN_LOG_NAME_STEM=6_1_eco; fi
 	$(call ORFS,$(1)) do-6_final.sdc do-6_report elapsed do-gds
 	$(OPENROAD) -python scripts/count_cells.py $(call RESULTS,$(1))/6_final.odb routing 2>&1 | sed -n '/ after /,$$$$p' | tee $(REPORTS)/$(1)/cells_final.txt
 	touch $$@

@@ -552,13 +552,20 @@ toward the squarer. The slice's pins use the rest of the south edge.
 Top. Four slices of 1,047.36 um and three channels of 20 um take 4,249 um,
 so the top is 4,289.76 x 2,144.88 um (2:1). The slices stand in a row along
 the north side. The top's logic is a strip of about 304 um along the south
-side, under the slices' pin edges. Its west end holds the command decoder,
-``u_context`` and the sample input registers, the middle holds the
-scheduler, the adder tree, ``u_cprofile`` and the peak selector, and the east
-end holds ``u_fingers``, the DLL and the report queue. The top's macros lie
-along the south core edge, mirrored so that their pins face north into the
-logic. Samples and commands enter on the west edge, reports leave on the
-east edge, ``clk_core`` enters in the middle of the south edge.
+side, under the slices' pin edges. Its west end holds ``u_cprofile`` with
+the sample input registers and the command decoder above it and
+``u_context`` beside it, the middle holds the scheduler, the adder tree and
+the peak selector, and the east end holds ``u_fingers``, the DLL and the
+report queue. The top's macros lie along the south core edge, mirrored so
+that their pins face north into the logic. ``u_cprofile`` is the tall one
+(191 um of the strip's 304) and takes Metal1 to Metal4, so everything that
+crosses it must pass over it on Metal5 or through the 111 um above it. In the
+strip's middle that left about 2,000 of global-routing overflow, and beside
+``u_context`` still 23 at its north-east corner; at the west end nothing
+crosses it, and the overflow was 0 (run ``pass3``, *Third pass* in
+``runs/``). Samples and commands enter on the west edge above
+``u_cprofile``, reports leave on the east edge, ``clk_core`` enters in the
+middle of the south edge.
 
 Clock trees. Each level's register trees are built by the flow's tree
 builder within the kit's fanout limit of 8 (clusters of at most 8, buffers at

@@ -97,7 +97,13 @@ dict for {net pins} $far {
 }
 
 # 2. Electrical limits of the data nets
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set margins {}
+foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend margins $flag $::env($name)
+  }
+}
+repair_design {*}$margins
 
 # repair_design judges a net by its own estimate of the wire, which misses a
 # route that detours round an SRAM (in run pass2, read-address gates south of

@@ -94,3 +94,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
 # Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Sign-off ECO on the routed top, as in the slice (flow/mps_top/eco.tcl): the
+# routed top of this pass missed a recovery check by 0.01 ns and two hold
+# checks in the flow's own final report.
+export ECO_TCL = $(BLOCK)/eco.tcl
+export ECO_CLOCK_SLEW = 0.15
+export ECO_CLOCK_BUFFER = sg13g2_buf_8
+export ECO_DATA_SLEW = 1.8
+export ECO_DATA_BUFFER = sg13g2_buf_8
