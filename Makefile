@@ -50,7 +50,7 @@ print_settings = $(if $(2),$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIG
 stage_block = $(firstword $(subst ., ,$(1)))
 
 $(STAMPS)/%.hash: FORCE
-	@$(call print_settings,$(call stage_block,$*),$(SETTINGS_$(lastword $(subst ., ,$*)))) | \
+	@$(call print_settings,$(call stage_block,$*),$(SETTINGS_$(lastword $(subst ., ,$*))) $(SETTINGS_$*)) | \
 	  python3 scripts/stamp.py $@ - $(INPUTS_$*)
 
 SETTINGS_synth = VERILOG_FILES SDC_FILE LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL \
@@ -62,6 +62,8 @@ SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS SLEW_MARGIN CAP_MARGIN \
   TNS_END_PERCENT SETUP_SLACK_MARGIN
 SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
+# The top's ECO has settings of its own
+SETTINGS_mps_top.final = ECO_LIMIT_FRACTION ECO_SETUP_MARGIN
 
 INPUTS_mps_slice.synth = $(SLICE_FILES) designs/mps_slice.json constraints/mps_slice.sdc $(KIT)
 INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/mps_slice.sdc \
@@ -70,9 +72,10 @@ INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULT
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
   $(wildcard $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).spef)
-INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash
+INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
+  flow/mps_top/synth_canonicalize.tcl
 INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc $(call RESULTS,mps_slice)/mps_slice.lef \
-  $(COMMON_TCL) flow/mps_top/setup.tcl flow/mps_top/floorplan.tcl flow/mps_top/pdn.tcl
+  $(COMMON_TCL) flow/mps_top/setup.tcl flow/mps_top/floorplan.tcl flow/mps_top/pdn.tcl flow/mps_top/fastroute.tcl
 INPUTS_mps_top.place = $(call RESULTS,mps_top)/2_floorplan.odb $(call RESULTS,mps_top)/2_floorplan.sdc flow/mps_top/setup.tcl flow/mps_top/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 
@@ -296,7 +299,7 @@ views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
 # project's own checks. Every step runs; make fails at the end if any failed.
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
-  check-ir-sum check-hier-selftest bench-selftest
+  check-ir-sum check-hier-selftest check-antenna-top check-antenna-selftest bench-selftest
 signoff: views
 	@failed=""; \
 	for config in mps_slice mps_top; do \
@@ -388,6 +391,19 @@ check-channels:
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(SIGNOFF_RUNS)/mps_top/report.json
+
+# Antennas across the slice edges, with the stricter copy of the kit's deck
+# (sign-off's antenna check has no gate areas for the slice's inputs)
+.PHONY: check-antenna-top check-antenna-selftest
+check-antenna-top:
+	scripts/antenna_strict.sh $(call RESULTS,mps_top)/6_final.gds mps_top $(HIER)/antenna
+
+# The report reader must refuse a report with one violation
+check-antenna-selftest:
+	mkdir -p $(HIER)
+	python3 scripts/antenna_report.py tests/cases/antenna_over.lyrdb --allow 220 >$(HIER)/antenna_selftest.log 2>&1; \
+	  status=$$?; cat $(HIER)/antenna_selftest.log; \
+	  test $$status -eq 1 && grep -q "^ANTENNA FAIL" $(HIER)/antenna_selftest.log
 
 # Each check must refuse its bad input: the core clock at half its period, a
 # slice outline too small for its macro, a slice moved 10 um east and reports

@@ -33,6 +33,7 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
+export SYNTH_CANONICALIZE_TCL = $(BLOCK)/synth_canonicalize.tcl
 
 # Floorplan
 #
@@ -68,6 +69,11 @@ export SCAN_CHAINS = 16:clk_core 17:clk_core 18:clk_core 19:clk_sample
 export POST_DETAIL_PLACE_TCL = $(COMMON)/connect_supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK)/pins.tcl
 export PLACE_DENSITY = 0.65
+# Repair to 30% under Liberty's slew limits and 20% under its load limits, as
+# in the slice: without margins the flow's buffers on the broadcast control
+# nets and the SRAM outputs came out up to 17% over at sign-off (run pass3).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Clock tree
@@ -95,11 +101,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Sign-off ECO on the routed top, as in the slice (flow/mps_top/eco.tcl): the
-# routed top of this pass missed a recovery check by 0.01 ns and two hold
-# checks in the flow's own final report.
+# Sign-off ECO on the routed top (flow/mps_top/eco.tcl). Without it the routed
+# top missed a recovery check by 0.01 ns and two hold checks in the flow's own
+# final report; with the slice's form of it, sign-off found slew and load
+# misses on the broadcast control nets and 0.04 ns of setup (run pass3).
+# Sign-off's slow corner read up to 1.27 times the load that the ECO's nominal
+# extraction gave, and 0.33 ns more on the reset's chain of buf_1 cells, hence
+# the fraction and the setup margin.
 export ECO_TCL = $(BLOCK)/eco.tcl
 export ECO_CLOCK_SLEW = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
-export ECO_DATA_SLEW = 1.8
+export ECO_LIMIT_FRACTION = 0.7
 export ECO_DATA_BUFFER = sg13g2_buf_8
+export ECO_SETUP_MARGIN = 0.5
