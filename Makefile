@@ -63,7 +63,7 @@ SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_
   TNS_END_PERCENT SETUP_SLACK_MARGIN
 SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
 # The top's ECO has settings of its own
-SETTINGS_mps_top.final = ECO_LIMIT_FRACTION ECO_SETUP_MARGIN
+SETTINGS_mps_top.final = ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_REPEATER_UM
 
 INPUTS_mps_slice.synth = $(SLICE_FILES) designs/mps_slice.json constraints/mps_slice.sdc $(KIT)
 INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/mps_slice.sdc \

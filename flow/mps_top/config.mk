@@ -114,3 +114,4 @@ export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_LIMIT_FRACTION = 0.7
 export ECO_DATA_BUFFER = sg13g2_buf_8
 export ECO_SETUP_MARGIN = 0.5
+export ECO_REPEATER_UM = 1000

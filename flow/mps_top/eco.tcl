@@ -19,7 +19,8 @@
 #      (sign-off judges clock pins at the typical corner, whose slews on these
 #      wire-bound nets were 0.87 of the slow corner's in run pass2);
 #   2. a buffer beside the driver of each data net whose extracted slew or
-#      load is over ECO_LIMIT_FRACTION of its limit;
+#      load is over ECO_LIMIT_FRACTION of its limit, and for its loads more
+#      than ECO_REPEATER_UM away a second one half-way to them;
 #   3. setup repair to ECO_SETUP_MARGIN, hold repair to the flow's 0.05 ns,
 #      then a second buffer for the far half of the loads of each net over
 #      the fanout limit;
@@ -177,6 +178,32 @@ foreach name [dict keys $slow_nets] {
   set x [expr {$px / double($dbu)}]
   set y [expr {$py / double($dbu)}]
   puts "ECO data: $name ([llength $loads] loads, driver [get_property $driver full_name]) gets eco_databuf_$index at ([format %.1f $x] [format %.1f $y])"
+  # Loads more than ECO_REPEATER_UM away share a second buffer half-way to
+  # them, so that no wire runs the strip's full length from one driver
+  set far {}
+  set near {}
+  foreach load $loads {
+    lassign [eco_pin_xy $load] lx ly
+    if {abs($lx - $px) + abs($ly - $py) > $::env(ECO_REPEATER_UM) * $dbu} {
+      lappend far [list $load $lx $ly]
+    } else {
+      lappend near $load
+    }
+  }
+  if {[llength $far] > 0} {
+    set far_x 0
+    set far_y 0
+    foreach load $far {
+      incr far_x [lindex $load 1]
+      incr far_y [lindex $load 2]
+    }
+    set mid_x [expr {($px + $far_x / double([llength $far])) / 2.0 / $dbu}]
+    set mid_y [expr {($py + $far_y / double([llength $far])) / 2.0 / $dbu}]
+    puts "ECO data: [llength $far] loads of $name beyond $::env(ECO_REPEATER_UM) um get eco_repeater_$index at ([format %.1f $mid_x] [format %.1f $mid_y])"
+    insert_buffer -buffer_cell $::env(ECO_DATA_BUFFER) -net $net -load_pins [lmap load $far {lindex $load 0}] \
+      -location [list $mid_x $mid_y] -buffer_name eco_repeater_$index -net_name eco_repeaternet_$index
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+  }
   insert_buffer -buffer_cell $::env(ECO_DATA_BUFFER) -net $net -load_pins $loads \
     -location [list $x $y] -buffer_name eco_databuf_$index -net_name eco_datanet_$index
   incr index
