@@ -76,9 +76,9 @@ Plan review
      - medium
      - ``test_mode`` bypasses every reset synchronizer and release register;
        none is in a chain.
-     - scan shift simulation of every chain (``make check-scan-slice``,
-       passes on the routed slice in run ``pass2``; the top's chains have not
-       been run)
+     - scan shift simulation of every chain (``make check-scan-slice``
+       and ``check-scan-top``, both passing on the routed netlists of run
+       ``pass3``: 4 slice chains, 20 top chains)
    * - 9
      - A registered ``rpt_ready`` repeats a report.
      - medium

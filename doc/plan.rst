@@ -581,10 +581,21 @@ as clock-tree-path arcs on its clock pins, and the tree builder clocks each
 slice pin early by that much, so the slices' registers and the top's port
 registers see the clock together.
 
+Sign-off ECO. Each level's final stage ends with a scripted ECO on the routed
+database, with parasitics extracted from its wires, because the flow's own
+repair judges nets by estimated wires. It buffers clock sinks and data nets
+that the extracted wires bring near their limits, repairs setup and hold,
+and routes again only what it touched. At the top it also puts a repeater
+half-way on the broadcasts that run more than 1,000 um to the slices
+(*Third pass* in ``runs/``).
+
 Layers and power. Slices route on Metal1 to Metal5 and use TopMetal1 only
 for their grid, with Metal5 straps across the SRAMs' Metal4 supply pins and
-TopMetal1 straps as the slice's supply pins. The top routes through
-TopMetal2 and joins the slices from TopMetal2 straps. The 3% static IR drop
+TopMetal1 straps as the slice's supply pins. The top routes its signals on
+Metal2 to TopMetal1 and keeps TopMetal2 for its 6 um straps, which join the
+slices. Signal wires on TopMetal2 ran 3.9 um beside those straps, where the
+kit's wide-metal rule (TM2.bR) wants 5 um, a rule that the router does not
+know. The 3% static IR drop
 per rail is split 2.0% for the slice and 1.0% for the top, because the slices
 carry most of the current density.
 

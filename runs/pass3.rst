@@ -175,7 +175,8 @@ bench (``gatesim``) and the comparison with the synthesized netlist
 (``equiv``). The top's synthesis now keeps every state register in its RTL
 encoding (``flow/mps_top/synth_canonicalize.tcl``).
 
-A DRC run of the sign-off tool on the layout before that one found 19
+A DRC run of the sign-off tool on the layout before that one (the first
+form of the ECO) found 19
 ``TM2.bR`` errors and one ``M3.d``. ``TM2.bR`` wants 5 um beside a TopMetal2
 line over 5 um wide for a parallel run over 50 um, and signal wires ran 3.9
 um beside the top's 6 um straps at y = 307 um, a rule that the router does
@@ -184,3 +185,71 @@ no overflow (TopMetal2 demand 3,560 moved to Metal3 and Metal5), so the top
 now routes signals on Metal2 to TopMetal1 only. The ``M3.d`` error sits at a
 scan output of ``u_slice0`` at (89.67, 322.04) um, just inside the slice's
 edge.
+
+Top, final run of the pass
+--------------------------
+
+The top from synthesis again with the state registers in their RTL
+encoding, and routed with TopMetal2 closed to signals: global routing with
+no overflow (setup +0.23 ns at global route), detailed routing with no
+violation. Its ``signoff run`` passed everything up to DRC, with the RTL
+comparison now passing (7 of 7 items), but for one slew miss: a sample-bus
+net from the west input registers to ``u_slice3/smp_q[6]`` ran 3,050 um from
+the one buffer beside its driver::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst slice_diode_713/A 2.593 ns (at most 2.507)
+
+The top's ECO now also gives the loads more than 1,000 um from their driver a
+second buffer half-way to them (128 such nets in this layout, most of them
+broadcasts to the slices). The final stage was run again on the same routed
+database, and the sign-off run below is of that layout.
+
+``signoff run signoff/mps_top.toml --record`` on it (14 cores)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+
+DRC had reported one item from the decks that had finished, ``M3.d`` in
+``extra5``, with ``extra0`` and ``extra4`` still running, when this record
+was written; the run's verdict is therefore not recorded here.
+
+The TopMetal2 spacing errors are gone. The ``M3.d`` item (Metal3 area under
+0.144 um2) sits inside ``u_slice0`` above its ``ctl_xstate[12]`` pin, at
+(197.19, 322.04) to (197.76, 322.24) um. The slice's own GDS and the top's
+GDS both draw that piece as (197.19, 322.035) to (197.905, 322.245) um,
+0.146 um2, while the copy that sign-off checks (``drc/checked.gds`` of the
+run) has it 0.145 um shorter, 0.114 um2. That copy holds 52 cells, with the
+vias flattened, so a via cell of the slice's that shares its name with one
+of the top's but not its shape would give this. The cause is not yet proven,
+and the item stays open.
+
+Own checks on this layout: the scan shift of all 20 chains passes
+(``make check-scan-top``, with the slices' netlists), the channels are 19.68
+to 20.16 um (``make check-channels``), and flat timing on both levels' final
+netlists and sign-off parasitics passes with setup +0.036 ns (func, slow)
+and hold +0.029 ns (fast), the worst hold path from
+``u_slice1/u_dump/res_bin[0]`` to the top's ``res_bin[32]``. The stricter
+antenna check (``make check-antenna-top``) fails: the input buffers behind
+``u_slice1``'s pin at x = 1,228 um and ``u_slice2``'s at x = 2,376 um see
+Metal3 ratios of 1,636 and 264 against 200, because the top's diodes beside
+those pins join the nets only above Metal3.
+
+=========================== =========================
+top figure                  ``pass3``
+=========================== =========================
+cells after routing         27,727 (21,813 without buffers)
+global routing overflow     0
+router violations           0
+setup / hold (sign-off)     +0.036 / +0.044 ns
+flat timing setup / hold    +0.036 / +0.029 ns
+=========================== =========================
+
+.. image:: pictures/pass3_top_final.png
+   :width: 600

@@ -11,3 +11,4 @@ pass1,2026-12-23,mps_slice,GDS and sign-off,+0.622,0,+0.017,0,0,23692,534328,pas
 pass2,2026-12-24,mps_slice,GDS and sign-off,+0.410,0,+0.016,0,0,23747,534847,pass2_slice.rst
 pass2,2026-12-24,mps_top,global route (overflow),+0.081 (tree stage),0,+0.031 (tree stage),12,not routed,21871,385821,pass2_top.rst
 pass3,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.401,0,+0.040,0,0,23747,534847,pass3.rst
+pass3,2026-12-24,mps_top,GDS and sign-off (ECO),+0.036,0,+0.044,0,1 (M3.d),21813,385226,pass3.rst

@@ -15,9 +15,10 @@ FLOW_LIB = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-
 KIT_LIB = Path("build/kit/sg13g2_sram/lib")
 MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
           "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+# Cell library, SRAM view suffix and the sign-off run's parasitics for each corner
 CORNERS = {
-    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
-    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
+    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C", "slow_1p08V_125C.spef"),
+    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C", "fast_1p32V_m40C.spef"),
 }
 MODES = ["func", "shift"]
 SDC = "constraints/mps_top.sdc"
@@ -25,7 +26,7 @@ LINE = re.compile(r"^flat: (\S+) ?(.*)$")
 
 
 def libraries(corner):
-    cells, suffix = CORNERS[corner]
+    cells, suffix, _ = CORNERS[corner]
     return [FLOW_LIB / cells] + [KIT_LIB / f"{macro}_{suffix}.lib" for macro in MACROS]
 
 
@@ -39,8 +40,8 @@ def views(args, corner):
     folder = Path(args.signoff)
     return {"FLAT_TOP_NETLIST": folder / "mps_top/layout/final.v",
             "FLAT_SLICE_NETLIST": folder / "mps_slice/layout/final.v",
-            "FLAT_TOP_SPEF": folder / f"mps_top/parasitics/{corner}.spef",
-            "FLAT_SLICE_SPEF": folder / f"mps_slice/parasitics/{corner}.spef",
+            "FLAT_TOP_SPEF": folder / "mps_top/parasitics" / CORNERS[corner][2],
+            "FLAT_SLICE_SPEF": folder / "mps_slice/parasitics" / CORNERS[corner][2],
             "FLAT_PROPAGATED": "1"}
 
 

@@ -76,8 +76,9 @@ foreach line [split $annotation "\n"] {
   if {$pin eq ""} {
     error "unannotated driver $name not found"
   }
+  # A pin without a net comes back as NULL, not as an empty list
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
+  if {$net eq "" || $net eq "NULL"} continue
   set others [llength [get_ports -quiet -of_objects $net]]
   foreach other [get_pins -quiet -of_objects $net] {
     if {[get_full_name $other] ne [get_full_name $pin]} { incr others }
