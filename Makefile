@@ -62,8 +62,6 @@ SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS SLEW_MARGIN CAP_MARGIN \
   TNS_END_PERCENT SETUP_SLACK_MARGIN
 SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
-# The top's ECO has settings of its own
-SETTINGS_mps_top.final = ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_REPEATER_UM
 
 INPUTS_mps_slice.synth = $(SLICE_FILES) designs/mps_slice.json constraints/mps_slice.sdc $(KIT)
 INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/mps_slice.sdc \
@@ -71,6 +69,7 @@ INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/m
 INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULTS,mps_slice)/2_floorplan.sdc flow/mps_slice/setup.tcl flow/mps_slice/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
+  scripts/abstract_antenna.py \
   $(wildcard $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).spef)
 INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
   flow/mps_top/synth_canonicalize.tcl
@@ -85,7 +84,8 @@ SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
-SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_SLEW ECO_DATA_BUFFER \
+SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_BUFFER \
+  ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_UM \
   SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 
 define layout_inputs
@@ -99,7 +99,7 @@ $(eval $(call layout_inputs,mps_slice))
 # The top's tree and timing repair read the slice's timing views, and its
 # floorplan the slice's abstract
 SLICE_RESULTS = $(call RESULTS,mps_slice)
-$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl,flow/mps_top/eco.tcl))
+$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
 
 # Synthesis, floorplan and placement of a block
 define block_stages
@@ -174,6 +174,7 @@ $(STAMPS)/mps_slice.abstract.done: $(STAMPS)/mps_slice.abstract.hash
 	  $(call ORFS,mps_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) || exit 1; \
 	done
+	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb $(call RESULTS,mps_slice)/mps_slice.lef
 	touch $@
 abstract-slice: $(STAMPS)/mps_slice.abstract.done
 
@@ -273,12 +274,14 @@ check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
 # constraints of both levels, under build/handoff/LEVEL.
 HANDOFF := build/handoff
 $(STAMPS)/mps_top.abstract.hash: $(STAMPS)/mps_top.final.done
-INPUTS_mps_top.abstract = $(call RESULTS,mps_top)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl
+INPUTS_mps_top.abstract = $(call RESULTS,mps_top)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl \
+  scripts/abstract_antenna.py
 $(STAMPS)/mps_top.abstract.done: $(STAMPS)/mps_top.abstract.hash
 	for corner in slow typ fast; do \
 	  $(call ORFS,mps_top) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_STAGE=6_final || exit 1; \
 	done
+	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,mps_top)/6_final.odb $(call RESULTS,mps_top)/mps_top.lef
 	touch $@
 
 views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
@@ -299,11 +302,14 @@ views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
 # project's own checks. Every step runs; make fails at the end if any failed.
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
-  check-ir-sum check-hier-selftest check-antenna-top check-antenna-selftest bench-selftest
+  check-ir-sum check-hier-selftest check-antenna-top check-antenna-selftest check-edge-area check-edge-area-selftest \
+  bench-selftest
+# SIGNOFF_ARGS goes to each signoff run, for example "-j 12 --record".
+SIGNOFF_ARGS ?=
 signoff: views
 	@failed=""; \
 	for config in mps_slice mps_top; do \
-	  signoff run signoff/$$config.toml >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \
 	  tail -1 $(REPORTS)/signoff_$$config.log; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -404,6 +410,22 @@ check-antenna-selftest:
 	python3 scripts/antenna_report.py tests/cases/antenna_over.lyrdb --allow 220 >$(HIER)/antenna_selftest.log 2>&1; \
 	  status=$$?; cat $(HIER)/antenna_selftest.log; \
 	  test $$status -eq 1 && grep -q "^ANTENNA FAIL" $(HIER)/antenna_selftest.log
+
+# Minimum metal area along the slice edges, on the merged layout. Sign-off's
+# DRC of the top sees the slices as black boxes, whose wires near the edge it
+# keeps without the via cells that they end on.
+.PHONY: check-edge-area check-edge-area-selftest
+check-edge-area:
+	klayout -b -r scripts/edge_min_area.py -rd gds=$(call RESULTS,mps_top)/6_final.gds -rd top=mps_top -rd block=mps_slice
+
+# The check must refuse a 0.09 um2 stub on a block's edge
+check-edge-area-selftest:
+	mkdir -p $(HIER)/selftest
+	klayout -b -r tests/cases/edge_min_area_case.py -rd out=$(HIER)/selftest/edge_min_area.gds
+	klayout -b -r scripts/edge_min_area.py -rd gds=$(HIER)/selftest/edge_min_area.gds -rd top=case_top -rd block=case_block \
+	  >$(HIER)/selftest/edge_min_area.log 2>&1; \
+	  status=$$?; cat $(HIER)/selftest/edge_min_area.log; \
+	  test $$status -eq 1 && grep -q "^Metal3 Mn_d: 0.0900 um2 under 0.144" $(HIER)/selftest/edge_min_area.log
 
 # Each check must refuse its bad input: the core clock at half its period, a
 # slice outline too small for its macro, a slice moved 10 um east and reports

@@ -583,11 +583,23 @@ registers see the clock together.
 
 Sign-off ECO. Each level's final stage ends with a scripted ECO on the routed
 database, with parasitics extracted from its wires, because the flow's own
-repair judges nets by estimated wires. It buffers clock sinks and data nets
-that the extracted wires bring near their limits, repairs setup and hold,
-and routes again only what it touched. At the top it also puts a repeater
-half-way on the broadcasts that run more than 1,000 um to the slices
-(*Third pass* in ``runs/``).
+repair judges nets by estimated wires. One script serves both levels. It
+buffers clock sinks and data nets that the extracted wires bring within 70% of
+their limits, puts a repeater half-way on nets that run more than 1,000 um to
+their loads (the top's broadcasts to the slices), repairs setup and hold, and
+routes again only what it touched. The top repairs setup to a 0.5 ns margin
+and hold to 0.05 ns. The slice needs no setup margin, and repairs hold to 0.03
+ns, because at 0.05 ns its hold buffers took it over its utilization (*Third
+pass* and *Fourth pass* in ``runs/``).
+
+Antennas across the slice edges. ``write_abstract_lef`` gives the slice's
+pins no antenna figures, so the top's router would treat a slice input as a
+net with no gate. The make step that writes the abstract adds to each input
+pin the gate area that its net reaches inside the slice, and to each output
+pin its drivers' diffusion area (``scripts/abstract_antenna.py``), and the
+top's antenna repair then sees the long top-level wires into the slices. The
+top also places a diode beside each slice input and beside each gate that a
+slice output drives.
 
 Layers and power. Slices route on Metal1 to Metal5 and use TopMetal1 only
 for their grid, with Metal5 straps across the SRAMs' Metal4 supply pins and

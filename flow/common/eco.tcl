@@ -4,21 +4,24 @@
 # rewrites. Parasitics come from the routed wires (OpenRCX with the kit's
 # rules, flow/common/eco_extract.tcl), not from estimates. The round:
 #
-#   1. each clock sink whose slew at the slow corner is over ECO_CLOCK_SLEW
-#      gets a buffer beside it, one buffer for the far sinks of each net:
-#      sign-off judges clock-pin slew at the typical corner, whose slews on
-#      these wire-bound nets were 0.87 of the slow corner's in run pass2, so
-#      the slow corner's figure is the conservative one to act on;
-#   2. repair_design for the data nets' slew, capacitance and fanout, and a
-#      buffer beside the driver of each data net whose extracted slew is
-#      over ECO_DATA_SLEW;
-#   3. repair_timing for hold, then setup;
-#   4. only new and resized cells are legalised; every net of a new, resized
-#      or moved cell loses its wires and is routed again;
+#   1. a buffer beside each clock sink over ECO_CLOCK_SLEW at the slow corner
+#      (sign-off judges clock pins at the typical corner, whose slews on these
+#      wire-bound nets were 0.87 of the slow corner's in run pass2), one for
+#      a register net's far sinks and one for each hardened block's pin;
+#   2. a buffer beside the driver of each data net whose extracted slew or
+#      load is over ECO_LIMIT_FRACTION of its limit, and for its loads more
+#      than ECO_REPEATER_UM away a second one half-way to them;
+#   3. setup repair to ECO_SETUP_MARGIN, hold repair to ECO_HOLD_MARGIN, then
+#      a second buffer for the far half of the loads of each net over the
+#      fanout limit;
+#   4. legalisation of new and resized cells only; the nets of new, resized
+#      or moved cells and the nets whose pins changed are routed again;
 #   5. antenna repair, fill and supply connection.
 #
-# Before and after, the script prints the figures it acted on, so that the
-# log shows what the round changed.
+# Cells are placed by their pins, not by their instances' origins: a slice
+# pin's origin is the slice's corner, and one buffer for the clock pins of
+# u_slice0 and u_slice1 once landed half-way between two corners, where the
+# detailed router stalled (run pass3).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -69,55 +72,92 @@ foreach inst [$::eco_block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The pins of each net before the round: repair_timing also swaps pins and
+# removes buffers, which leaves every cell's master and place as they were
+proc eco_net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set net_pins {}
+foreach net [$::eco_block getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+
 remove_fillers
 
-# 1. Clock sinks over the bar, grouped by net
+# 1. Clock sinks over the bar: a register's sinks grouped by net, each block
+# pin on its own
+proc eco_pin_xy {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set far {}
 foreach pin $::eco_sinks {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
-    dict lappend far [get_property [get_nets -of_objects $pin] full_name] $pin
+    set net [get_property [get_nets -of_objects $pin] full_name]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      dict lappend far "$net [get_property $pin full_name]" $pin
+    } else {
+      dict lappend far $net $pin
+    }
   }
 }
 set index 0
-dict for {net pins} $far {
+dict for {key pins} $far {
+  set net [lindex $key 0]
   set sum_x 0
   set sum_y 0
   foreach pin $pins {
-    set loc [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    incr sum_x [lindex $loc 0]
-    incr sum_y [lindex $loc 1]
+    lassign [eco_pin_xy $pin] px py
+    incr sum_x $px
+    incr sum_y $py
   }
   set dbu [$::eco_block getDbUnitsPerMicron]
   set x [expr {$sum_x / double([llength $pins]) / $dbu}]
   set y [expr {$sum_y / double([llength $pins]) / $dbu}]
-  puts "ECO clock: [llength $pins] sinks of $net get eco_clkbuf_$index at ([format %.1f $x] [format %.1f $y])"
+  puts "ECO clock: [llength $pins] sinks of $net ([lmap pin $pins {get_property $pin full_name}]) get eco_clkbuf_$index at ([format %.1f $x] [format %.1f $y])"
   insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] -load_pins $pins \
     -location [list $x $y] -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
   incr index
 }
 
-# 2. Electrical limits of the data nets
-set margins {}
-foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    lappend margins $flag $::env($name)
+# 2. Data nets near their electrical limits, by the extracted wires
+#
+# Sign-off's slow corner reads more load than the ECO's nominal extraction
+# (1.27 times on place11100 in run pass3), so a net whose slew or load is over
+# ECO_LIMIT_FRACTION of its limit gets a buffer beside its driver. The flow's
+# repair_design is not run here: with extracted and estimated parasitics mixed
+# it gave the broadcast control nets buf_1 repeaters whose routed load was
+# 0.52 pF against 0.30 (run pass3).
+proc eco_near_limit {check fraction} {
+  set file $::env(RESULTS_DIR)/6_1_eco_$check.rpt
+  report_check_types -$check -max_count 2000 > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\M} $line -> pin limit value]} {
+      if {$value > $fraction * $limit} {
+        lappend pins $pin
+      }
+    }
   }
+  close $stream
+  return $pins
 }
-repair_design {*}$margins
 
-# repair_design judges a net by its own estimate of the wire, which misses a
-# route that detours round an SRAM (in run pass2, read-address gates south of
-# u_bank1 drove registers in the read channel over about 860 um of wire, 3.7 ns
-# of slew). A data net whose load pins are over ECO_DATA_SLEW by the extracted
-# wires gets a buffer beside its driver that takes every load.
 set slow_nets {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  if {[get_property $pin slew_max] <= $::env(ECO_DATA_SLEW)} continue
-  # no clock net comes near the bar (clock sinks are held to 0.15 ns above)
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  dict set slow_nets [get_property $net full_name] 1
+foreach check {max_slew max_capacitance} {
+  set pins [eco_near_limit $check $::env(ECO_LIMIT_FRACTION)]
+  puts "ECO data: [llength $pins] pins over $::env(ECO_LIMIT_FRACTION) of their $check limit"
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set slow_nets [get_property $net full_name] 1
+  }
 }
 set index 0
 foreach name [dict keys $slow_nets] {
@@ -128,19 +168,75 @@ foreach name [dict keys $slow_nets] {
     continue
   }
   set loads [get_pins -of_objects $net -filter "direction==input"]
-  set loc [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+  lassign [eco_pin_xy $driver] px py
   set dbu [$::eco_block getDbUnitsPerMicron]
-  set x [expr {[lindex $loc 0] / double($dbu)}]
-  set y [expr {[lindex $loc 1] / double($dbu)}]
+  set x [expr {$px / double($dbu)}]
+  set y [expr {$py / double($dbu)}]
   puts "ECO data: $name ([llength $loads] loads, driver [get_property $driver full_name]) gets eco_databuf_$index at ([format %.1f $x] [format %.1f $y])"
+  # Loads more than ECO_REPEATER_UM away share a second buffer half-way to
+  # them, so that no wire runs the strip's full length from one driver
+  set far {}
+  set near {}
+  foreach load $loads {
+    lassign [eco_pin_xy $load] lx ly
+    if {abs($lx - $px) + abs($ly - $py) > $::env(ECO_REPEATER_UM) * $dbu} {
+      lappend far [list $load $lx $ly]
+    } else {
+      lappend near $load
+    }
+  }
+  if {[llength $far] > 0} {
+    set far_x 0
+    set far_y 0
+    foreach load $far {
+      incr far_x [lindex $load 1]
+      incr far_y [lindex $load 2]
+    }
+    set mid_x [expr {($px + $far_x / double([llength $far])) / 2.0 / $dbu}]
+    set mid_y [expr {($py + $far_y / double([llength $far])) / 2.0 / $dbu}]
+    puts "ECO data: [llength $far] loads of $name beyond $::env(ECO_REPEATER_UM) um get eco_repeater_$index at ([format %.1f $mid_x] [format %.1f $mid_y])"
+    insert_buffer -buffer_cell $::env(ECO_DATA_BUFFER) -net $net -load_pins [lmap load $far {lindex $load 0}] \
+      -location [list $mid_x $mid_y] -buffer_name eco_repeater_$index -net_name eco_repeaternet_$index
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+  }
   insert_buffer -buffer_cell $::env(ECO_DATA_BUFFER) -net $net -load_pins $loads \
     -location [list $x $y] -buffer_name eco_databuf_$index -net_name eco_datanet_$index
   incr index
 }
 
-# 3. Hold, then setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -setup_margin 0
+# 3. Setup, then hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Fanout over the kit's limit of 8, after timing repair, whose cloned gates
+# add loads: the far half of the loads moves to a buffer at their centre
+set index 0
+foreach name [eco_near_limit max_fanout 1.0] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  lassign [eco_pin_xy $pin] dx dy
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [eco_pin_xy $load] lx ly
+    lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 2]
+    incr sum_y [lindex $load 3]
+  }
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  set x [expr {$sum_x / double([llength $far]) / $dbu}]
+  set y [expr {$sum_y / double([llength $far]) / $dbu}]
+  puts "ECO fanout: [llength $far] of [llength $loads] loads of [get_property $net full_name] go to eco_fanbuf_$index at ([format %.1f $x] [format %.1f $y])"
+  insert_buffer -buffer_cell $::env(ECO_DATA_BUFFER) -net $net -load_pins [lmap load $far {lindex $load 1}] \
+    -location [list $x $y] -buffer_name eco_fanbuf_$index -net_name eco_fannet_$index
+  incr index
+}
 
 # 4. Legalise new and resized cells only
 foreach inst [$::eco_block getInsts] {
@@ -158,7 +254,8 @@ foreach inst [$::eco_block getInsts] {
   }
 }
 
-# Nets of new, resized or moved cells are routed again
+# Nets of new, resized or moved cells, and nets whose pins changed, are
+# routed again
 set changed 0
 set dirty {}
 foreach inst [$::eco_block getInsts] {
@@ -170,6 +267,13 @@ foreach inst [$::eco_block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set dirty [$net getName] $net
+  }
+}
+foreach net [$::eco_block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net]} {
+    dict set dirty $name $net
   }
 }
 set rerouted 0

@@ -100,13 +100,17 @@ export HOLD_SLACK_MARGIN = 0.05
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Sign-off ECO, run by the final stage on the routed database: clock sinks
-# over ECO_CLOCK_SLEW at the slow corner get a buffer beside them (sign-off
-# holds clock pins to 150 ps at the typical corner), and data nets over
-# ECO_DATA_SLEW (72% of the kit's 2.507 ns at the slow corner) a buffer beside
-# their driver.
+# Sign-off ECO on the routed database (flow/common/eco.tcl). Sign-off holds
+# clock pins to 150 ps at the typical corner. The hold margin is below the
+# flow's 0.05 ns, since sign-off read hold within 0.01 ns of the ECO's own
+# figure and the SDC already carries the 50 ps of hold uncertainty. At 0.05 the
+# round's 111 hold buffers put the slice 0.02 points over its utilization
+# (run pass3).
 export ECO_TCL = $(COMMON)/eco.tcl
 export ECO_CLOCK_SLEW = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
-export ECO_DATA_SLEW = 1.8
+export ECO_LIMIT_FRACTION = 0.7
 export ECO_DATA_BUFFER = sg13g2_buf_8
+export ECO_REPEATER_UM = 1000
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0.03

@@ -1,9 +1,9 @@
 # Antenna diodes at the slice edges
 #
-# The slice's abstract carries no antenna figures, so a net that crosses its
-# edge can break the antenna rule in the merged layout while check_antennas
-# passes. Before global routing each slice input gets a diode beside its pin,
-# and each gate that a slice output drives gets one beside it.
+# The slice's abstract gives each input pin the gate area behind it, but not
+# the slice's own wire from the pin to that gate, so each slice input gets a
+# diode beside its pin before global routing, and each gate that a slice
+# output drives gets one beside it.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0

@@ -101,17 +101,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# Sign-off ECO on the routed top (flow/mps_top/eco.tcl). Without it the routed
+# Sign-off ECO on the routed top (flow/common/eco.tcl). Without it the routed
 # top missed a recovery check by 0.01 ns and two hold checks in the flow's own
 # final report; with the slice's form of it, sign-off found slew and load
 # misses on the broadcast control nets and 0.04 ns of setup (run pass3).
 # Sign-off's slow corner read up to 1.27 times the load that the ECO's nominal
 # extraction gave, and 0.33 ns more on the reset's chain of buf_1 cells, hence
 # the fraction and the setup margin.
-export ECO_TCL = $(BLOCK)/eco.tcl
+export ECO_TCL = $(COMMON)/eco.tcl
 export ECO_CLOCK_SLEW = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_LIMIT_FRACTION = 0.7
 export ECO_DATA_BUFFER = sg13g2_buf_8
 export ECO_SETUP_MARGIN = 0.5
 export ECO_REPEATER_UM = 1000
+export ECO_HOLD_MARGIN = 0.05
