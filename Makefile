@@ -404,12 +404,13 @@ check-ir-sum:
 check-antenna-top:
 	scripts/antenna_strict.sh $(call RESULTS,mps_top)/6_final.gds mps_top $(HIER)/antenna
 
-# The report reader must refuse a report with one violation
+# The report reader must refuse a report whose cumulative ratio is over the
+# bar while each layer's own ratio is under it
 check-antenna-selftest:
 	mkdir -p $(HIER)
 	python3 scripts/antenna_report.py tests/cases/antenna_over.lyrdb --allow 220 >$(HIER)/antenna_selftest.log 2>&1; \
 	  status=$$?; cat $(HIER)/antenna_selftest.log; \
-	  test $$status -eq 1 && grep -q "^ANTENNA FAIL" $(HIER)/antenna_selftest.log
+	  test $$status -eq 1 && grep -q "worst readable ratio 240.1, 1 over 220" $(HIER)/antenna_selftest.log
 
 # Minimum metal area along the slice edges, on the merged layout. Sign-off's
 # DRC of the top sees the slices as black boxes, whose wires near the edge it

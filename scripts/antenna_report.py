@@ -3,7 +3,10 @@
 
 antenna_report.py REPORT.lyrdb [--allow RATIO]
 
-An item whose ratio cannot be read from the report counts as over the bar.
+An item's ratio is the largest of its values named *_ratio or sum_*: the
+kit's Ant.b and Ant.d rules judge the cumulative sums, which can be over the
+bar where each layer's own ratio is under it. An item whose ratio cannot be
+read from the report counts as over the bar.
 """
 
 import argparse
@@ -42,7 +45,9 @@ def main():
         counts[category] += 1
         ratios = []
         for value in item.iter("value"):
-            ratios += [float(number) for number in re.findall(r"ratio[^0-9-]*([0-9.]+(?:e[+-]?[0-9]+)?)", value.text or "")]
+            match = re.match(r"\[#(\w+)\] float: ([0-9.]+(?:e[+-]?[0-9]+)?)$", (value.text or "").strip())
+            if match and (match.group(1).endswith("_ratio") or match.group(1).startswith("sum_")):
+                ratios.append(float(match.group(2)))
         ratio = max(ratios) if ratios else None
         if ratio is None or ratio > args.allow:
             over[category] += 1
