@@ -12,3 +12,7 @@ pass2,2026-12-24,mps_slice,GDS and sign-off,+0.410,0,+0.016,0,0,23747,534847,pas
 pass2,2026-12-24,mps_top,global route (overflow),+0.081 (tree stage),0,+0.031 (tree stage),12,not routed,21871,385821,pass2_top.rst
 pass3,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.401,0,+0.040,0,0,23747,534847,pass3.rst
 pass3,2026-12-24,mps_top,GDS and sign-off (ECO),+0.036,0,+0.044,0,1 (M3.d),21813,385226,pass3.rst
+pass4,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.405,0,+0.029,0,0,23747,534847,pass4.rst
+pass4,2026-12-24,mps_top,GDS and sign-off (ECO),+0.193,0,+0.048,0,0,21812,385223,pass4.rst
+pass4-clean,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.363,0,+0.021,0,0,23747,534847,pass4.rst
+pass4-clean,2026-12-24,mps_top,GDS and sign-off (ECO),+0.020,0,+0.044,0,0,21813,385233,pass4.rst
