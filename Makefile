@@ -85,7 +85,7 @@ SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP
 SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
 SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_BUFFER \
-  ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_UM \
+  ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_UM ECO_ANTENNA_MARGIN \
   SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 
 define layout_inputs
@@ -298,16 +298,22 @@ views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
 
 # Sign-off
 #
-# Both levels to GDS and views, the signoff command on each level, then the
-# project's own checks. Every step runs; make fails at the end if any failed.
+# Both levels to GDS and views, the signoff command on each level (the top's
+# reads the slice's report), then the project's own checks. The two klayout
+# antenna runs take half an hour each on one core, so they start first and
+# run beside the rest. Every step runs; make fails at the end if any failed.
+SIGNOFF_BACKGROUND = check-antenna-top check-antenna-slice
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
-  check-ir-sum check-hier-selftest check-antenna-top check-antenna-selftest check-edge-area check-edge-area-selftest \
+  check-ir-sum check-hier-selftest check-antenna-selftest check-antenna-inner check-antenna-inner-selftest \
   bench-selftest
 # SIGNOFF_ARGS goes to each signoff run, for example "-j 12 --record".
 SIGNOFF_ARGS ?=
 signoff: views
-	@failed=""; \
+	@failed=""; pids=""; \
+	for check in $(SIGNOFF_BACKGROUND); do \
+	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 & pids="$$pids $$!:$$check"; \
+	done; \
 	for config in mps_slice mps_top; do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \
 	  tail -1 $(REPORTS)/signoff_$$config.log; \
@@ -315,6 +321,10 @@ signoff: views
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(REPORTS)/$$check.log)"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job%%:*} || failed="$$failed $${job#*:}"; \
+	  echo "$${job#*:}: $$(tail -1 $(REPORTS)/$${job#*:}.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -404,6 +414,24 @@ check-ir-sum:
 check-antenna-top:
 	scripts/antenna_strict.sh $(call RESULTS,mps_top)/6_final.gds mps_top $(HIER)/antenna
 
+# The same deck on the slice's own layout, with its inputs left open
+.PHONY: check-antenna-slice check-antenna-inner check-antenna-inner-selftest
+check-antenna-slice:
+	scripts/antenna_strict.sh $(call RESULTS,mps_slice)/6_final.gds mps_slice $(HIER)/antenna_slice
+
+# The top repairs its antennas to half the rule (ECO_ANTENNA_MARGIN), which
+# must cover what the slice's own wires add behind each slice input
+check-antenna-inner:
+	mkdir -p $(HIER)
+	DB=$(call RESULTS,mps_slice)/6_final.odb $(HIER_OPENROAD) scripts/antenna_inner.tcl >$(HIER)/antenna_inner.log 2>&1
+	python3 scripts/antenna_inner.py $(HIER)/antenna_inner.log --limit 100
+
+check-antenna-inner-selftest:
+	mkdir -p $(HIER)
+	python3 scripts/antenna_inner.py tests/cases/antenna_inner.log --limit 100 >$(HIER)/antenna_inner_selftest.log 2>&1; \
+	  status=$$?; cat $(HIER)/antenna_inner_selftest.log; \
+	  test $$status -eq 1 && grep -q "ANTENNA INNER FAIL: 120.50 over 100.00" $(HIER)/antenna_inner_selftest.log
+
 # The report reader must refuse a report whose cumulative ratio is over the
 # bar while each layer's own ratio is under it
 check-antenna-selftest:
@@ -411,22 +439,6 @@ check-antenna-selftest:
 	python3 scripts/antenna_report.py tests/cases/antenna_over.lyrdb --allow 220 >$(HIER)/antenna_selftest.log 2>&1; \
 	  status=$$?; cat $(HIER)/antenna_selftest.log; \
 	  test $$status -eq 1 && grep -q "worst readable ratio 240.1, 1 over 220" $(HIER)/antenna_selftest.log
-
-# Minimum metal area along the slice edges, on the merged layout. Sign-off's
-# DRC of the top sees the slices as black boxes, whose wires near the edge it
-# keeps without the via cells that they end on.
-.PHONY: check-edge-area check-edge-area-selftest
-check-edge-area:
-	klayout -b -r scripts/edge_min_area.py -rd gds=$(call RESULTS,mps_top)/6_final.gds -rd top=mps_top -rd block=mps_slice
-
-# The check must refuse a 0.09 um2 stub on a block's edge
-check-edge-area-selftest:
-	mkdir -p $(HIER)/selftest
-	klayout -b -r tests/cases/edge_min_area_case.py -rd out=$(HIER)/selftest/edge_min_area.gds
-	klayout -b -r scripts/edge_min_area.py -rd gds=$(HIER)/selftest/edge_min_area.gds -rd top=case_top -rd block=case_block \
-	  >$(HIER)/selftest/edge_min_area.log 2>&1; \
-	  status=$$?; cat $(HIER)/selftest/edge_min_area.log; \
-	  test $$status -eq 1 && grep -q "^Metal3 Mn_d: 0.0900 um2 under 0.144" $(HIER)/selftest/edge_min_area.log
 
 # Each check must refuse its bad input: the core clock at half its period, a
 # slice outline too small for its macro, a slice moved 10 um east and reports

@@ -5,8 +5,12 @@ openroad -python scripts/abstract_antenna.py DB LEF
 write_abstract_lef gives a hardened block's pins no antenna figures, so the
 level above sees no gate behind an input and routes it as if nothing could be
 damaged. Each input pin gets the gate area that its net reaches inside the
-block, and each output pin the diffusion area of its drivers, from the cells'
-own LEF figures. The LEF is rewritten in place.
+block, from the cells' own LEF figures. The LEF is rewritten in place.
+
+Output pins get no diffusion area. A driver inside the block often joins its
+pin only through a metal above the pin's layer, and the checker of the level
+above would credit that diffusion to the pin's layer and let a long wire on
+the layers below go without a diode.
 """
 
 import re
@@ -16,26 +20,20 @@ from pathlib import Path
 import odb
 
 
-def pin_areas(block):
+def gate_areas(block):
     gates = {}
-    diffs = {}
     for bterm in block.getBTerms():
         net = bterm.getNet()
         if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
-        gate = diff = 0.0
+        gate = 0.0
         for iterm in net.getITerms():
             mterm = iterm.getMTerm()
             if iterm.isInputSignal() and mterm.hasDefaultAntennaModel():
                 gate += sum(area for area, _ in mterm.getDefaultAntennaModel().getGateArea())
-            if iterm.isOutputSignal():
-                diff += sum(area for area, _ in mterm.getDiffArea())
-        name = bterm.getName()
         if bterm.getIoType() == "INPUT" and gate > 0:
-            gates[name] = gate
-        if bterm.getIoType() == "OUTPUT" and diff > 0:
-            diffs[name] = diff
-    return gates, diffs
+            gates[bterm.getName()] = gate
+    return gates
 
 
 def main():
@@ -45,7 +43,7 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
-    gates, diffs = pin_areas(block)
+    gates = gate_areas(block)
 
     text = Path(lef).read_text()
     if "ANTENNAGATEAREA" in text or "ANTENNADIFFAREA" in text:
@@ -62,15 +60,12 @@ def main():
             if pin in gates:
                 out.append(f"    ANTENNAGATEAREA {gates[pin]:.4f} ;")
                 done += 1
-            elif pin in diffs:
-                out.append(f"    ANTENNADIFFAREA {diffs[pin]:.4f} ;")
-                done += 1
             pin = None
-    wanted = len(gates) + len(diffs)
+    wanted = len(gates)
     if done != wanted:
         sys.exit(f"antenna figures for {done} pins of {wanted}: the LEF's pins do not match the database")
     Path(lef).write_text("\n".join(out) + "\n")
-    print(f"{lef}: gate area on {len(gates)} inputs, diffusion area on {len(diffs)} outputs")
+    print(f"{lef}: gate area on {len(gates)} inputs")
 
 
 main()

@@ -16,7 +16,8 @@
 #      fanout limit;
 #   4. legalisation of new and resized cells only; the nets of new, resized
 #      or moved cells and the nets whose pins changed are routed again;
-#   5. antenna repair, fill and supply connection.
+#   5. antenna repair to ECO_ANTENNA_MARGIN percent under the rule, fill and
+#      supply connection.
 #
 # Cells are placed by their pins, not by their instances' origins: a slice
 # pin's origin is the slice's corner, and one buffer for the clock pins of
@@ -294,12 +295,15 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # 5. Antennas, fill, supplies
+#
+# The top repairs to ECO_ANTENNA_MARGIN under the rule, because its checker
+# sees no slice's own wire behind a slice input.
 set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
+while {$round < 3 && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {
   detailed_route {*}$route_args
   incr round
 }
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

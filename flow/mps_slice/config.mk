@@ -114,3 +114,4 @@ export ECO_DATA_BUFFER = sg13g2_buf_8
 export ECO_REPEATER_UM = 1000
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0.03
+export ECO_ANTENNA_MARGIN = 0

@@ -3,7 +3,9 @@
 # The slice's abstract gives each input pin the gate area behind it, but not
 # the slice's own wire from the pin to that gate, so each slice input gets a
 # diode beside its pin before global routing, and each gate that a slice
-# output drives gets one beside it.
+# output drives gets one beside it. A gate's diode goes into the gate's own
+# row: one a row away was joined over Metal4 and left the gate's Metal3 wire
+# unprotected (run pass4-clean).
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -13,19 +15,21 @@ foreach slice [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[$iterm isInputSignal]} {
-      set targets [list [$iterm getBBox]]
+      set box [$iterm getBBox]
+      set targets [list [list [$box xMin] [expr {[$box yMin] - 4000}]]]
     } else {
       set targets {}
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lappend targets [[$load getInst] getBBox]
+          set box [[$load getInst] getBBox]
+          lappend targets [list [$box xMax] [$box yMin]]
         }
       }
     }
-    foreach box $targets {
+    foreach target $targets {
       set inst [odb::dbInst_create $block $diode "slice_diode_$count"]
       [$inst findITerm A] connect $net
-      $inst setLocation [$box xMin] [expr {[$box yMin] - 4000}]
+      $inst setLocation {*}$target
       $inst setPlacementStatus PLACED
       incr count
     }

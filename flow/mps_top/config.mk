@@ -89,6 +89,12 @@ export CTS_BUF_DISTANCE = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off read 0.56 ns more than the flow's final report on the worst top
+# path (res_tap_valid[0] to u_dll/point_q[3][7], 2.8 mm out across the strip
+# and 0.7 mm back through an inv_1 and a buf_1 on 0.2 pF each), so every
+# setup repair of the top, the ECO's too, aims 0.8 ns past zero (run
+# pass4-clean).
+export SETUP_SLACK_MARGIN = 0.8
 
 # Routing
 #
@@ -113,6 +119,11 @@ export ECO_CLOCK_SLEW = 0.15
 export ECO_CLOCK_BUFFER = sg13g2_buf_8
 export ECO_LIMIT_FRACTION = 0.7
 export ECO_DATA_BUFFER = sg13g2_buf_8
-export ECO_SETUP_MARGIN = 0.5
+export ECO_SETUP_MARGIN = 0.8
 export ECO_REPEATER_UM = 1000
 export ECO_HOLD_MARGIN = 0.05
+# A slice input's own wire inside the slice adds up to 99.3 to the cumulative
+# antenna ratio of the gate behind it where no diode joins below (run
+# pass4-clean, scripts/antenna_inner.tcl), which the top's checker can't see.
+# Repair at the top to half the rule covers it.
+export ECO_ANTENNA_MARGIN = 50
