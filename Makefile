@@ -32,7 +32,7 @@ COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/commo
 
 .PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
-  signoff-early signoff views lint ci clean FORCE
+  signoff-early signoff views cell-table lint ci clean FORCE
 all: place-slice
 
 # Technology
@@ -284,17 +284,66 @@ $(STAMPS)/mps_top.abstract.done: $(STAMPS)/mps_top.abstract.hash
 	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,mps_top)/6_final.odb $(call RESULTS,mps_top)/mps_top.lef
 	touch $@
 
-views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
-	for level in mps_slice mps_top; do \
-	  results=$(BUILD)/results/ihp-sg13g2/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+# The sign-off modes of a level, as MODE=SDC,SDC words from its configuration
+signoff_modes = $(shell python3 -c 'import sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  assert not any("vars" in mode for mode in modes), "mode variables are not handed off"; \
+  print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))' signoff/$(1).toml)
+
+# The top's final GDS already holds the slices and every SRAM, merged in by
+# its own final stage. The kit's OpenRCX rules have a single model, so the
+# flow's extraction of the final database is the only parasitics corner there
+# is, and it goes out named as the nominal one. Each mode's SDC is written by
+# flow/common/mode_sdc.tcl in a session of its own.
+define level_views
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call RESULTS,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call RESULTS,$(1))/$(1).lef $(addprefix $(call RESULTS,$(1))/$(1)_,slow.lib typ.lib fast.lib) $(HANDOFF)/$(1)/
+	cp $(call RESULTS,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call RESULTS,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_nominal.spef
+	for entry in $(call signoff_modes,$(1)); do \
+	  mode=$${entry%%=*}; \
+	  log=$(BUILD)/logs/ihp-sg13g2/$(1)/base/views_sdc_$$mode.log; \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    CORNERS="slow typ fast" SIGNOFF_MODE=$$mode MODE_SDC_FILES="$$(echo $${entry#*=} | tr , ' ')" \
+	    MODE_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc >/dev/null || { tail -5 $$log; exit 1; }; \
+	  tail -1 $$log; \
 	done
+endef
+
+views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
+	$(call level_views,mps_slice)
+	$(call level_views,mps_top)
 	ls -l $(HANDOFF)/*
+
+# Integration trial
+#
+# The top's views as a chip team reads them: the top as a macro in an empty
+# chip, its supplies joined, and its ports timed against the interface budgets
+# in each mode and corner, beside the top's own sign-off figures.
+TRIAL := build/integration
+TRIAL_SIGNOFF ?= $(SIGNOFF_RUNS)/mps_top/timing
+.PHONY: integration-trial
+integration-trial: views
+	mkdir -p $(TRIAL)
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    TRIAL_VIEWS=$(HANDOFF)/mps_top TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_OUT=$(TRIAL) \
+	      TRIAL_SIGNOFF=$(TRIAL_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
+	      openroad -exit -no_init -no_splash -threads 2 scripts/integration_trial.tcl >$(TRIAL)/trial_$${mode}_$$corner.log 2>&1 || \
+	      { tail -5 $(TRIAL)/trial_$${mode}_$$corner.log; exit 1; }; \
+	    echo "== $$mode $$corner"; sed -n '/^u_top\/V/p; /^balanced/p; /^group/,/^per port/p' $(TRIAL)/trial_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+# Cell table of the plan, from both levels' final databases; RUN names the run
+# in the table's first line
+RUN ?= $(shell git rev-parse --short HEAD)
+cell-table:
+	$(OPENROAD) -python scripts/cell_table.py $(RUN) $(call RESULTS,mps_slice)/6_final.odb \
+	  $(call RESULTS,mps_top)/6_final.odb 2>&1 | sed -n '/^\.\. Generated/,$$p' > $(REPORTS)/cell_counts.rst
+	test -s $(REPORTS)/cell_counts.rst
+	cp $(REPORTS)/cell_counts.rst doc/cell_counts.rst
 
 # Sign-off
 #
@@ -439,6 +488,17 @@ check-antenna-selftest:
 	python3 scripts/antenna_report.py tests/cases/antenna_over.lyrdb --allow 220 >$(HIER)/antenna_selftest.log 2>&1; \
 	  status=$$?; cat $(HIER)/antenna_selftest.log; \
 	  test $$status -eq 1 && grep -q "worst readable ratio 240.1, 1 over 220" $(HIER)/antenna_selftest.log
+
+# The top's ten worst setup paths at sign-off (func, slow) beside the flow's
+# own figures for the same endpoints
+WORST_TSV = $(SIGNOFF_RUNS)/mps_top/timing/func/slow_1p08V_125C/sta.tsv
+.PHONY: worst-paths-top
+worst-paths-top:
+	mkdir -p $(HIER)
+	python3 scripts/worst_paths.py endpoints $(WORST_TSV) 10 $(CURDIR)/$(HIER)/worst_paths.txt
+	$(call ORFS,mps_top) run RUN_SCRIPT=$(CURDIR)/flow/common/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths CORNERS=slow \
+	  WORST_PATHS=$(CURDIR)/$(HIER)/worst_paths.txt >$(HIER)/worst_paths.log 2>&1 || { tail -5 $(HIER)/worst_paths.log; exit 1; }
+	python3 scripts/worst_paths.py table $(WORST_TSV) $(HIER)/worst_paths.txt.flow | tee $(HIER)/worst_paths.rpt
 
 # Each check must refuse its bad input: the core clock at half its period, a
 # slice outline too small for its macro, a slice moved 10 um east and reports

@@ -22,8 +22,9 @@ Plan review
      - Fewer than 32 hypotheses per pass: a 256-hypothesis search takes 10
        passes (5,120 cycles) at 28 and 11 at 24, over the 4,096-cycle goal.
      - high
-     - ``HYP_PER_PASS`` kept within 32 to 40 and set by the slice's cell
-       count; the goals bound both cycles per search and cycles per pass.
+     - ``HYP_PER_PASS`` is 32, the only value within 24 to 40 that divides
+       256 hypotheses into whole passes; the goals bound both cycles per
+       search and cycles per pass.
      - bench run ``workload`` (``FIGURE search_cycles``, ``search_passes``)
    * - 2
      - The shadow line's 512 bits plus head, samples and control (about 580

@@ -627,11 +627,164 @@ paths elsewhere are cut by pipeline registers in the RTL until the placed
 slack at the slow corner, with scan flops, clock gates, OCV and uncertainty,
 is within 5% of the period (WNS no worse than -0.43 ns).
 
+Constraints
+-----------
+
+Each level has one SDC, ``constraints/mps_slice.sdc`` and
+``constraints/mps_top.sdc``, and the environment variable ``SIGNOFF_MODE``
+picks the mode. ``func`` holds ``scan_en`` and ``test_mode`` at 0 and ``shift``
+holds both at 1 and runs both clocks at 40 ns. Without the variable the SDC is
+in the flow's own mode, in which both clocks run at their functional periods
+and the two test controls are left free, so that placement and the ECO repair
+the shift paths as well. The sign-off configurations declare exactly the modes
+``func`` and ``shift``.
+
+The flow mode carries two exceptions that the sign-off modes do not have.
+False paths keep a launch on one clock from being captured on the other
+through ``scan_en`` or ``test_mode``. A four-cycle multicycle (``-setup 4``,
+``-hold 3``) covers every path from ``scan_en`` and ``test_mode`` and, in the
+slice only, from ``rst_core_n`` and ``rst_sample_n``. Below we show that no
+sign-off figure depends on these exceptions and how each path that they cover
+is checked instead.
+
+Sign-off never reads them. Both exceptions sit inside ``if {$mode eq
+"flow"}``, and the sign-off timing sessions set ``SIGNOFF_MODE`` to the mode's
+name. The sessions of run ``pass4-clean`` list the constraint commands that
+they executed. At each level and in each mode these are two ``create_clock``,
+two ``set_case_analysis``, one ``set_max_delay`` and one ``set_false_path``,
+and no ``set_multicycle_path``.
+
+What the exceptions cover follows from the RTL.
+
+- ``scan_en`` drives no RTL logic. ``mps_slice`` only collects it in
+  ``scan_unused = {scan_en, scan_in}``, and ``mps_top`` passes it to the four
+  slices. The flow's scan replacement connects it to the scan enable (``SCE``)
+  of every scan flop, so all of its paths end at ``SCE`` pins.
+- ``test_mode`` goes to the ``SCE`` pin of every clock gate
+  (``sg13g2_slgcp_1`` in ``mps_clock_gate``), which forces the gated clock on,
+  and to the select of ``mps_reset_sync``, ``assign rst_out_n = test_mode ?
+  rst_in_n : release_stage[STAGES-1]``. Its paths end at clock-gate ``SCE``
+  pins and, through that mux, at asynchronous reset pins.
+- In the slice, ``rst_core_n`` and ``rst_sample_n`` go only to the release
+  registers ``u_rst_core_release`` and ``u_rst_sample_release``
+  (``mps_reset_sync`` with one stage). With ``test_mode`` low they reach only
+  the release register's reset pin. With ``test_mode`` high they pass the mux
+  and reach every reset pin of their domain.
+
+The sign-off modes check these paths as follows. Slacks are from run
+``pass4-clean`` at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ``func``
+     - ``shift``
+   * - ``scan_en`` to scan flop ``SCE``
+     - constant 0, not timed
+     - constant 1, not timed
+   * - ``test_mode`` to clock gate ``SCE`` and reset mux select
+     - constant 0, not timed
+     - constant 1, not timed
+   * - slice reset port to its release register
+     - single cycle at 8.68 ns, recovery +1.95 ns (``rst_core_n``) and
+       +11.56 ns (``rst_sample_n``)
+     - single cycle at 40 ns
+   * - slice reset port through the bypass to every register of its domain
+     - no path (mux held by ``test_mode``)
+     - single cycle at 40 ns, 5,454 core registers at +10.25 ns, 67 sample
+       registers at +11.99 ns
+   * - top reset ports
+     - ``set_max_delay 8.68`` to the synchronizers, not the multicycle,
+       +7.78 ns
+     - ``set_max_delay 8.68`` to every register through the bypass, +1.06 ns
+       (``u_dll``)
+
+Removal is checked on the same slice paths in both modes (+0.59 ns for
+``rst_core_n``, +0.80 ns for ``rst_sample_n``). The top has no removal check
+on its reset ports, because they carry ``set_false_path -hold`` in every mode
+with the reason given in its SDC.
+
+The slice's timing views are written in the flow mode, so we checked that the
+multicycle does not leak into them. Their arcs on ``rst_core_n`` (setup 2.77
+ns), ``scan_en`` (3.37 ns) and ``test_mode`` (3.37 ns) against ``clk_core`` at
+the slow corner are the single-cycle requirements of the worst register
+behind each pin. A four-cycle arc would be about 26 ns smaller and negative.
+The top times its synchronized resets into the slice pins against these arcs
+in both modes.
+
+One group of paths is not covered by any sign-off mode: a change of
+``scan_en`` or ``test_mode``. Both are constants in both modes, so the turn
+from shift to capture and back, and any change of ``test_mode``, is timed only
+by the flow mode's four-cycle check, which passes. On the sign-off parasitics
+of ``pass4-clean`` at the slow corner, ``scan_en`` reaches the slice pins 7.2
+ns after the top's port and the farthest ``SCE`` pin in a slice 5.5 ns after
+the slice pin, so it settles everywhere about 13 ns after the port.
+``test_mode`` reaches the farthest reset pin of the top 9.2 ns after its port.
+The tester must therefore change ``scan_en`` at least one shift period (40 ns)
+before the next edge of either clock, which leaves about 27 ns, and must set
+``test_mode`` before the resets are released and hold it for the whole test.
+*REMBANG-MPS integration* repeats both rules.
+
+Cell counts
+-----------
+
+The table below is generated from the final databases of run
+``pass4-clean`` by ``scripts/cell_table.py`` (``make cell-table``), and the
+plan includes its output unchanged. A cell belongs to the unit whose name
+heads its instance path. Buffers and delay cells that the flow or the ECO
+inserted are taken out of the units and counted by the cause that their name
+prefix records:
+
+- clock tree: ``clkbuf``, ``clkload``, ``delaybuf``, the SRAM clock hookup
+  (``macro_clock``) and the ECO's ``eco_clkbuf``. The clock-tree row includes
+  the tree builder's dummy loads, which are inverters (378 in the slice, 11
+  at the top).
+- hold: ``hold``, from the hold repair after the clock tree, after global
+  routing and in the ECO.
+- fanout limit: ``fanout`` (design repair after placement) and the ECO's
+  ``eco_fanbuf``.
+- slew and capacitance: ``load_slew``, ``max_cap`` and the ECO's
+  ``eco_databuf``, which buffers data nets that the extracted wires bring
+  within 70% of a limit.
+- long wires: ``wire`` and the ECO's ``eco_repeater``.
+- placement repair: ``place``, the design repair that timing-driven global
+  placement keeps. The tool does not name the cause of each buffer. In the
+  slice it found 31 slew, 300 fanout and 1 capacitance violations and 19 long
+  wires and inserted 3,282 buffers in 338 nets. At the top it found 257, 317,
+  174 and 225 and inserted 3,428 buffers in 652 nets.
+- setup repair: ``rebuffer``, ``split`` and ``gain``. Setup repair inserted no
+  buffer in this run; it only resized cells.
+- port buffers: ``input`` and ``output``.
+
+The third table below follows each design-repair buffer up its buffer chain to the
+port or register that drives the net. In the slice, 1,885 of the 4,033 carry
+``scan_en`` to the 5,519 scan flops and 900 carry the two resets, which every
+flop takes. Most of the rest sit on the broadcasts from the slice control and
+the correlator groups to the array. The same two nets take 1,654 of 4,556 at
+the top.
+
+.. include:: cell_counts.rst
+
+The unit rows and the inserted-buffer row add up to the standard-cell row.
+``scripts/count_cells.py``, which the flow runs after each stage, counts only
+``buf`` and ``dlygate`` cells as buffers, so its figure without buffers
+(23,747 for the slice, 21,813 for the top) keeps the 378 and 11 dummy-load
+inverters that the table above moves to the clock tree.
+
+The slice's logic (23,369 cells without the inserted ones) is above the
+planned 17,000 because the correlator array, the dump chain and the delay line
+with its shadow hold 4,987 of its 5,521 flops. ``HYP_PER_PASS`` stays at 32,
+which is the only value within 24 to 40 that divides 256 hypotheses into whole
+passes and so keeps exactly 4,096 cycles per search. The planned size is
+corrected to these figures instead, and the slice outline was fixed from them
+at RTL freeze (see *Floorplan*).
+
 Search time
 -----------
 
 A 256-hypothesis search takes ceil(256 / ``HYP_PER_PASS``) passes of 512
-cycles. At 32 to 40 hypotheses per pass that is 8 or 7 passes, 4,096 or
-3,584 cycles. Below 32 a search needs 9 or more passes and misses 4,096
-cycles, so ``HYP_PER_PASS`` stays within 32 to 40 and is set by the slice's
-cell count (see *Runs*).
+cycles. At 32 hypotheses per pass that is 8 passes, exactly 4,096 cycles.
+Below 32 a search needs 9 or more passes and misses 4,096 cycles, and above 32
+the passes no longer divide 256 hypotheses, so the last pass is partly
+discarded. ``HYP_PER_PASS`` is therefore 32.
