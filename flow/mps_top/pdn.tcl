@@ -1,7 +1,9 @@
 # Top power grid
 #
 # Cells get Metal1 rails, TopMetal1 straps and TopMetal2 straps, which are the
-# top's supply pins. Each slice's supply pins are its TopMetal1 straps, which
+# top's supply pins. The TopMetal2 straps run out to the outline, so that the
+# chip's straps can join them at the edge past the abstract's obstruction.
+# Each slice's supply pins are its TopMetal1 straps, which
 # the top's TopMetal2 straps cross and join. The SRAMs get Metal5 straps across
 # their Metal4 supply pins, as in the slice.
 
@@ -18,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 20.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
