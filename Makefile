@@ -355,7 +355,7 @@ SIGNOFF_BACKGROUND = check-antenna-top check-antenna-slice
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
   check-ir-sum check-hier-selftest check-antenna-selftest check-antenna-inner check-antenna-inner-selftest \
-  bench-selftest
+  bench-selftest check-latency check-latency-selftest
 # SIGNOFF_ARGS goes to each signoff run, for example "-j 12 --record".
 SIGNOFF_ARGS ?=
 signoff: views
@@ -544,3 +544,35 @@ bench-selftest:
 	$(call bench_refuses,bench_count_gray,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
 	$(call bench_refuses,bench_readout_yield,test=backpressure seed=1,BENCH FAIL .*the first search gave)
 	@echo "bench self-test: every patch was refused"
+
+# Buffer read latency
+#
+# The unit bench measures the main stream at the chip buffer's ports. The top-level
+# workload run, with the read probe bound into every slice, measures both streams of each
+# slice from the address register to the delay-line head. Every figure must be 4 cycles.
+LATENCY := build/latency
+LATENCY_PATCH = tests/cases/latency_extra_stage.patch
+
+.PHONY: check-latency check-latency-selftest
+
+check-latency:
+	tb/run_bench.sh chipbuf
+	tb/run_bench.sh top test=workload
+	@grep -h "^FIGURE read_latency" build/tb/run.test=chipbuf.log build/tb/run.test=workload.log | \
+	  awk '{ print } $$3 != 4 { wrong++ } \
+	    END { if (NR != 9 || wrong) { print "LATENCY FAIL: " NR " of 9 figures, " wrong + 0 " not 4 cycles"; exit 1 } \
+	    print "read latency: 4 cycles in all 9 figures" }'
+
+# Both benches must refuse a main stream with one register more
+check-latency-selftest:
+	mkdir -p $(LATENCY)
+	python3 scripts/bench_selftest.py --bench chipbuf --patch $(LATENCY_PATCH) --run test=chipbuf \
+	  --out $(LATENCY)/chipbuf >$(LATENCY)/chipbuf.log 2>&1; \
+	  status=$$?; cat $(LATENCY)/chipbuf.log; \
+	  test $$status -eq 1 && grep -q "BENCH FAIL .*main stream latency 5 to 5 cycles" $(LATENCY)/chipbuf.log
+	python3 scripts/bench_selftest.py --patch $(LATENCY_PATCH) --run test=workload \
+	  --out $(LATENCY)/top >$(LATENCY)/top.log 2>&1; \
+	  status=$$?; cat $(LATENCY)/top.log; \
+	  test $$status -eq 1 && grep -q "BENCH FAIL .*slice [0-3]: main read of chip [0-9]* was not at the delay-line head 4 cycles" \
+	    $(LATENCY)/top.log
+	@echo "latency self-test: both benches refused the late main stream"

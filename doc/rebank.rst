@@ -79,6 +79,11 @@ figure                           measured     run
 read latency, address register   4 cycles     unit bench ``tb/run_bench.sh chipbuf`` on the RTL
 to delay-line head                            of ``pass4-clean``: 8,670 reads on the main
                                               stream, all 4 cycles
+read latency in the full design  4 cycles     top bench ``test=workload`` with the read probe
+                                              (``make check-latency``): main and prefetch
+                                              stream of each of the four slices, every read
+                                              at its head after 4 cycles and no other
+                                              latency fitting
 cycles per search (256           4,096        top bench ``test=workload`` in the ``pass4-clean``
 hypotheses, four antennas)                    sign-off, ``FIGURE search_cycles 4096`` over 5
                                               intervals, 8 passes; the same on the final

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs one testbench run of mps_tb on a patched copy of the RTL."""
+"""Runs one testbench run of mps_tb, or of the chip-buffer unit bench, on a patched copy of the RTL."""
 
 import argparse
 import os
@@ -9,8 +9,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = ROOT / "tb" / "mps_tb.sv"
 PERIOD_NS = "8.680"
+
+# Top module and files of each bench, as tb/run_bench.sh builds them
+BENCHES = {
+    "top": ("mps_tb", [ROOT / "tb" / "mps_tb.sv", ROOT / "tb" / "mps_read_probe.sv"]),
+    "chipbuf": ("mps_chipbuf_tb", [ROOT / "tb" / "mps_chipbuf_tb.sv"]),
+}
 
 
 def cannot_run(message):
@@ -33,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", type=Path, required=True, help="patch applied to a copy of rtl/")
     parser.add_argument("--run", required=True, help="plusargs of the run, as in designs/mps_top.json")
+    parser.add_argument("--bench", choices=sorted(BENCHES), default="top")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
@@ -59,11 +65,12 @@ def main():
         cannot_run(f"{arguments.patch} does not apply, see {out / 'patch.log'}")
 
     # Build, with the flags of tb/run_bench.sh on two threads
+    top, bench = BENCHES[arguments.bench]
     rtl = out / "rtl"
     build = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2", "+define+FUNCTIONAL",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
              "-y", str(rtl), "-y", str(sram), "-v", str(cells / "sg13g2_stdcell.v"), "+libext+.sv+.v",
-             "--top-module", "mps_tb", "-Mdir", str(out / "obj"), str(rtl / "mps_pkg.sv"), str(BENCH)]
+             "--top-module", top, "-Mdir", str(out / "obj"), str(rtl / "mps_pkg.sv")] + [str(file) for file in bench]
     build += [str(model) for model in models]
     if run(build, out / "build.log", arguments.timeout) != 0:
         cannot_run(f"the bench does not build on the patched copy, see {out / 'build.log'}")
@@ -71,7 +78,7 @@ def main():
     # Run from the repository root, where the bench finds tests/cases
     log = out / "run.log"
     plusargs = ["+" + word for word in arguments.run.split()] + [f"+period_ns={PERIOD_NS}"]
-    run([str(out / "obj" / "Vmps_tb")] + plusargs, log, arguments.timeout)
+    run([str(out / "obj" / f"V{top}")] + plusargs, log, arguments.timeout)
     lines = log.read_text(errors="replace").splitlines()
     failures = [line for line in lines if line.startswith("BENCH FAIL")]
     passed = any(line == "BENCH PASS" for line in lines)

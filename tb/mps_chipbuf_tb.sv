@@ -3,8 +3,8 @@
 
 module mps_chipbuf_tb;
 
-  // Requirement on the main stream, from address to delay-line head
-  localparam int LATENCY_LIMIT = 4;
+  // Main stream, from the address register to the delay-line head
+  localparam int READ_LATENCY = 4;
   localparam int MAX_CHIPS = 4096;
 
   real core_period;
@@ -322,8 +322,11 @@ module mps_chipbuf_tb;
     $display("main stream: %0d reads, latency %0d to %0d cycles; prefetch stream: %0d reads, latency up to %0d cycles",
              main_reads, main_latency_min, main_latency_max, pre_reads, pre_latency_max);
     $display("FIGURE read_latency_cycles %0d", main_latency_max);
-    if (main_latency_max > LATENCY_LIMIT)
-      fail($sformatf("main stream latency %0d cycles, the limit is %0d", main_latency_max, LATENCY_LIMIT));
+    if (main_reads == 0)
+      fail("no main stream read was answered");
+    if (main_latency_min != READ_LATENCY || main_latency_max != READ_LATENCY)
+      fail($sformatf("main stream latency %0d to %0d cycles, the specification gives %0d", main_latency_min,
+                     main_latency_max, READ_LATENCY));
     if (!finished) begin
       $display("BENCH PASS");
       $finish;

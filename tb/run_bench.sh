@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds the testbenches with Verilator and runs every run; "top" or "chipbuf" limits it to one bench
+# Builds the testbenches with Verilator and runs every run; "top" or "chipbuf" limits it to one
+# bench, and a run's label after "top" (test=workload) to that run
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,6 +18,9 @@ search="-y rtl -y $sram -v $cells/sg13g2_stdcell.v +libext+.sv+.v"
 
 top_runs="test=workload test=track test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
 test=both_resets,seed=3 test=windows test=collision test=track_epoch"
+if [ $# -gt 1 ]; then
+  top_runs=$2
+fi
 
 mkdir -p $build
 failed=0
@@ -53,7 +57,9 @@ run() {
 }
 
 if [ "$which" = all ] || [ "$which" = top ]; then
-  if build mps_tb tb/mps_tb.sv; then
+  # The read probe reaches into the slices, so it stays out of the sign-off bench, which also
+  # runs on netlists
+  if build mps_tb tb/mps_tb.sv tb/mps_read_probe.sv; then
     for label in $top_runs; do
       run mps_tb "$label"
     done

@@ -1,0 +1,141 @@
+Verification notes
+==================
+
+The top-level testbench checks the design at its ports, and sign-off runs it
+on the RTL, on both levels' netlists and with every drawn mutant. Two things
+cannot be judged from the ports: the buffer read latency inside each slice,
+and whether a mutant that no run catches could be caught at all.
+
+Read latency
+------------
+
+A buffer read must reach the delay-line head 4 cycles after its address
+register takes it (the plan, section *Slice*). We measure it twice.
+
+The unit bench of ``mps_chipbuf`` drives both read streams directly and
+counts the cycles from the edge that loads the address register to the edge
+that brings the word to ``main_head``. It fails when any read of the main
+stream takes other than 4 cycles.
+
+In the top-level bench a read probe is bound into each of the four slices.
+It follows every read of both streams from ``u_chipbuf.bank_addr`` to its
+head: ``main_head`` for the main stream and the newest word of the shadow
+line for the prefetch stream. It keeps its own copy of both banks from their
+write ports, so it knows the word that each read must return. It leaves
+out a read whose row was last written less than 3 core cycles before the
+read's address edge, or later, because such a write races the read. A read
+that is not at its head 4 cycles after its address edge fails the run at
+once. At the end the probe also requires that exactly one latency from 1 to
+8 cycles fits every read, and prints it in the workload run.
+
+The probe reaches inside the design, which sign-off's bench rules forbid,
+and its names would not exist in the netlists that the same bench also runs
+on. It is therefore a file of its own (``tb/mps_read_probe.sv``) that only
+``tb/run_bench.sh`` and the self-test compile with the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cycles
+     - measured by
+   * - ``read_latency_cycles``
+     - 4
+     - unit bench, main stream
+   * - ``read_latency_sliceN_main``
+     - 4
+     - workload run, slices 0 to 3
+   * - ``read_latency_sliceN_prefetch``
+     - 4
+     - workload run, slices 0 to 3
+
+``make check-latency`` runs the unit bench and the workload run and fails
+unless all nine figures are 4. ``make check-latency-selftest`` applies a
+patch that adds one register to the main stream, and both benches must
+refuse it.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check in run ``pass4-clean`` left five survivors in the
+slice's draw and four in the top's. None of them can be caught by a bench
+at the top's ports. Four cannot be reached by any input, two are undone by
+the reset before it ends, and three change a signal inside the design in
+cycles in which nothing at the ports depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 54
+
+   * - draw, #
+     - change
+     - outcome
+     - reason
+   * - slice 8
+     - ``u_dump.u_gate_bin`` enabled in every cycle
+     - not observable at the top
+     - ``res_bin`` then reloads in every cycle, but in a cycle with
+       ``res_bin_valid`` it takes the same bin as before. The top uses
+       ``res_bin`` only in the pair sums of the cycle after a valid bin
+       (``u_profile_sum`` writes the sum only under ``sum_valid_q``), so
+       only a bench at the slice's own ports could see it.
+   * - slice 19
+     - ``u_ctrl.line_load`` without reset
+     - undone in reset
+     - The register still loads ``main_active & (main_index == 3)`` at
+       every edge, and ``main_active`` is 0 during the reset. A core reset
+       lasts at least two core cycles, so ``line_load`` is 0 before the
+       reset ends, and until then every register that it feeds is in reset
+       itself.
+   * - slice 30
+     - ``last_busy[1]`` also cleared when half 0's last pass ends
+     - unreachable
+     - ``last_busy[1]`` is set when the last pass of a half-1 search is
+       accepted. The passes of a search run in order, so the last write of
+       the search before it comes at least six passes earlier, and no
+       half-0 search can end while the flag is set.
+   * - slice 98
+     - ``u_ctrl.line_index`` without reset
+     - undone in reset
+     - Every use of ``line_index`` is gated by ``line_run``, which is
+       reset, and ``line_run`` rises only at ``line_load``, which also
+       loads ``line_index`` with 0.
+   * - slice 108
+     - ``u_dump.profile_en`` high in every cycle without a second-dump
+       read
+     - not observable
+     - The extra accesses are reads, since ``profile_wr`` is unchanged, so
+       the profile never changes. Their data passes through
+       ``profile_out`` in cycles in which neither the read-modify-write
+       (which takes it three cycles after its own read) nor ``res_bin``
+       (loaded only under ``readout_pipe[2]``) takes it.
+   * - top 2
+     - bit 30 of ``list_value_q[i]`` read as 0 in the peak list's compare
+     - unreachable
+     - A mixer output is at most 256 in magnitude, so a dump power is at
+       most 2^32, a slice bin (two dumps, shifted right by 3) at most 2^30,
+       and a combined bin (four slice bins, shifted right by 2) at most
+       2^30. Reaching 2^30 needs I = Q = -128 on every sample in step with
+       the code, which a scrambling code never allows. The full-scale case
+       gives the largest bin, 1,065,043,342, with bit 30 clear.
+   * - top 92
+     - ``u_dll`` leaves COMPARE without ``loop_acc_valid``
+     - unreachable
+     - The loop accumulator is read at the slot's start, behind at most
+       four assignment writes and one loop write, while COMPARE comes
+       after the slot's 258 chips and the squarer. The empty walk after a
+       core reset ends before any finger exists.
+   * - top 102
+     - ``u_slice2.u_dump.readout_side`` reloaded during a read-out
+     - unreachable
+     - The scheduler raises ``ctl_readout`` only with ``readout_busy`` low
+       and ``rd_free`` high, and both need the 256th bin to have arrived
+       from every slice. By then every slice's read-out has ended.
+   * - top 107
+     - ``u_slice2.u_ctrl.sts_ready`` held high
+     - not observable
+     - A slot starts on the AND of the four ``sts_ready`` flags. They
+       depend only on the broadcast ``ctl_*`` inputs and the shared core
+       reset, so the other three slices always give the value that slice 2
+       should give. The scheduler's own check that the flags agree is an
+       assertion, which the mutant runs leave out.
