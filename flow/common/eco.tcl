@@ -296,12 +296,26 @@ detailed_route {*}$route_args
 
 # 5. Antennas, fill, supplies
 #
-# The top repairs to ECO_ANTENNA_MARGIN under the rule, because its checker
-# sees no slice's own wire behind a slice input.
+# The top repairs to ECO_ANTENNA_MARGIN percent under the rule, because its
+# checker sees no wire of a slice or an SRAM behind their input pins.
+# repair_antennas -ratio_margin narrows only the partial ratios, and the kit
+# sets only cumulative ones on its metals, so the cumulative limits are
+# lowered for the repair and put back before the database is written.
+set cumulative_limits {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+  set rule [$layer getDefaultAntennaRule]
+  lappend cumulative_limits $rule [$rule getCAR]
+  $rule setCAR [expr {[$rule getCAR] * (100 - $::env(ECO_ANTENNA_MARGIN)) / 100.0}]
+}
 set round 0
-while {$round < 3 && [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)]} {
+while {$round < 3 && [repair_antennas]} {
   detailed_route {*}$route_args
   incr round
+}
+check_antennas
+foreach {rule limit} $cumulative_limits {
+  $rule setCAR $limit
 }
 check_antennas
 filler_placement $::env(FILL_CELLS)
