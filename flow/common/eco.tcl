@@ -317,6 +317,14 @@ check_antennas
 foreach {rule limit} $cumulative_limits {
   $rule setCAR $limit
 }
+
+# The last reroute can leave a net over the rule itself (a Metal3 ratio of
+# 377 in run pass5), so the rounds go on at the rule
+set round 0
+while {$round < 3 && [repair_antennas]} {
+  detailed_route {*}$route_args
+  incr round
+}
 check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
