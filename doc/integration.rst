@@ -8,18 +8,26 @@ the core clock and the test pins are on the south edge. The block is fed on
 its own TopMetal2 straps and leaves no routing layer free over its outline.
 ``make views`` writes everything below under ``build/handoff/mps_top`` (and
 the slice's own views under ``build/handoff/mps_slice``, which the chip does
-not need). Figures are from run ``pass4-clean``, a ``make signoff`` from a
-clean checkout in which both levels passed the ``signoff`` command. They will
-be replaced by the figures of the release run. What is seen at the ports,
-packets and reports included, is specified in *REMBANG-MPS interface*.
+not need). What is seen at the ports, packets and reports included, is
+specified in *REMBANG-MPS interface*.
+
+Every figure below names the run it was taken from. Most are from run
+``rel1``, the release run, a ``make signoff`` from a fresh clone of commit
+``fb876d9``, in which both levels passed the ``signoff`` command. Those that
+``make signoff`` does not produce (the integration trial, the read-back of the
+SDC files and the settling time of ``scan_en``), and those that ``rel1`` had
+not yet reported when this was written (the IR sum), are
+from run ``pass4-clean``, a ``make signoff`` of commit ``9855c8f``, and say
+so.
 
 Pins
 ----
 
-Coordinates are in um from the lower-left corner of the outline. Every signal
-pin sits on the outline edge. West and east pins are 0.72 x 0.20 um on
-Metal3, south pins 0.20 x 0.72 um on Metal2. For a bus the table gives the
-range from its lowest to its highest bit position.
+Coordinates are in um from the lower-left corner of the outline, from the
+abstract of run ``rel1``. Every signal pin sits on the outline edge.
+West and east pins are 0.72 x 0.20 um on Metal3, south pins 0.20 x 0.72 um
+on Metal2. For a bus the table gives the range from its lowest to its highest
+bit position.
 
 ================ ===== ===== ===== ========= ============================
 pin              dir   width edge  layer     position (um)
@@ -52,18 +60,28 @@ Clocks and port budgets
 -----------------------
 
 ============== ============== ============================== ==============================
-clock          period         registers at the block's pins  latency inside the block
+clock          period         registers at the block's pins  latency inside the block,
+                                                             run ``rel1``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.31, 2.15, 1.53 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.49, 1.60, 1.13 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.22, 2.10, 1.50 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.48, 1.59, 1.12 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
 The two clocks are asynchronous and are never divided. The latency is the
-mean arrival at the block's registers. The Liberty views carry it as
-clock-tree-path arcs on the clock pins, so a chip tree that balances on these
-arcs delivers the clock to the block's registers together with its own.
+mean arrival at the block's registers, and the chip's tree should reach the
+block's clock pins that much earlier than its own registers. The Liberty views
+carry it as a pair of clock-tree-path arcs on each clock pin. Note that each
+clock pin carries a second pair as well, which the timer writes itself from
+the earliest and the latest register (1.078 and 3.451 ns for ``clk_core`` at
+slow in run ``rel1``). Tools differ in which pair they read. In the
+integration trial on the views of run ``pass4-clean``, OpenROAD's timer with
+ideal clocks took the tree out by the second pair, which put input hold at
+fast up to 0.7 ns below sign-off. The chip should therefore time
+the block with propagated clocks and a tree balanced to the mean latency in
+the table, as in the integration trial (see the run record *Integration trial
+of the top's views*).
 
 The port budgets below are the chip's share of each path, counted from that
 mean arrival. Every input goes into a register near its pin (``cmd_valid``
@@ -73,19 +91,22 @@ Every output comes straight from a register. The block was signed off with an
 ``sg13g2_buf_2`` driving every input and 10 fF on every output.
 
 ==================================== ============ ============ =========================
-ports                                input delay  output delay setup slack left (slow)
+ports                                input delay  output delay setup slack left (slow),
+                                                               run ``rel1``
 ==================================== ============ ============ =========================
-``smp_*`` on ``clk_sample``          13.0 ns                   +17.60 ns
-``cmd_valid``, ``cmd_data``          4.3 ns                    +0.67 ns
-``cmd_ready``                                     4.3 ns       +1.97 ns
-``rpt_ready``                        3.5 ns                    +0.43 ns
-``rpt_valid``, ``rpt_data``                       3.5 ns       +2.34 ns
-``scan_in``, ``scan_out`` (shift)    40% (16 ns)  40% (16 ns)
+``smp_*`` on ``clk_sample``          13.0 ns                   +17.49 ns
+``cmd_valid``, ``cmd_data``          4.3 ns                    +0.74 ns
+``cmd_ready``                                     4.3 ns       +2.66 ns
+``rpt_ready``                        3.5 ns                    +0.90 ns
+``rpt_valid``, ``rpt_data``                       3.5 ns       +1.94 ns
+``scan_in`` (shift)                  40% (16 ns)               +20.93 ns
+``scan_out`` (shift)                              40% (16 ns)  +20.79 ns
 ==================================== ============ ============ =========================
 
-The clock uncertainty is 260 ps for setup and 50 ps for hold. Hold was closed
-with a minimum external delay of 0 on every port, at the fast and the slow
-corner.
+The slack is the worst of each group in the top's sign-off, mode ``func``
+for the functional ports and ``shift`` for the scan ports. The clock
+uncertainty is 260 ps for setup and 50 ps for hold. Hold was closed with a
+minimum external delay of 0 on every port, at the fast and the slow corner.
 
 Resets
 ------
@@ -112,6 +133,26 @@ After the release:
 A reset of one domain alone, and both together, behave as *REMBANG-MPS
 interface*, Resets and sample epoch, describes.
 
+Each reset pin is bounded by one core period (8.68 ns) to the registers that
+it reaches, with no hold check. In ``func`` these are its synchronizer's, and
+in ``shift`` every register of its domain through the bypass. The chip must
+take their figures from the block's sign-off and time its own reset paths only
+up to the block's pins, because the Liberty arcs of the two resets do not fit
+that bound. They are written in the flow's mode, in which ``test_mode`` is
+free, so they include the bypass around the synchronizers to every register.
+Like every check arc of the model they also have the block's clock latency
+taken out, which a bound set with ``-ignore_clock_latency`` cannot put back.
+
+================ ======================== ===================================
+reset            ``func`` (synchronizers) ``shift`` (bypass to the registers)
+================ ======================== ===================================
+``rst_core_n``   +7.96 ns                 +0.90 ns
+``rst_sample_n`` +8.16 ns                 +3.21 ns
+================ ======================== ===================================
+
+These are the worst setup or recovery slacks against the 8.68 ns bound at
+slow in the top's sign-off of run ``rel1``.
+
 Handshakes
 ----------
 
@@ -127,38 +168,104 @@ Power
 -----
 
 The supply pins are the block's TopMetal2 straps, 6 um wide, running east to
-west over the whole core (x 20.16 to 4,269.60 um) at a pitch of 50 um. ``VSS``
-straps are centered at y = 38.9 + 50k um and ``VDD`` straps at y = 63.9 + 50k
-um, for k = 0 to 41. The straps feed TopMetal1 straps of the block and of each
-slice, and everything below. The chip connects to each strap, at least at both
-of its ends. As the LEF stands this is not possible, because its
-TopMetal2 obstruction also covers the 20.16 um between the outline and the
-strap ends (see *Keep-outs*). This is open, and the chip team should tell us
-how it means to reach the straps.
+west across the whole outline (x 0 to 4,289.76 um) at a pitch of 50 um.
+``VSS`` straps are centered at y = 38.9 + 50k um and ``VDD`` straps at
+y = 63.9 + 50k um, for k = 0 to 41. The straps feed TopMetal1 straps of the
+block and of each slice, and everything below. The chip joins each strap at
+both of its ends, on TopMetal2 just outside the west and east edges. The
+abstract's TopMetal2 obstruction covers the whole width (see *Keep-outs*), so
+the edge is the only place where a chip router can reach a strap. In the
+abstract of run ``rel1`` each strap is one pin shape over the full width,
+plus a 2 um shape at each edge.
+
+The straps reach the outline in builds from commit ``49a8bcc`` on. In earlier
+runs, ``pass4-clean`` among them, they ended at the core (x 20.16 to
+4,269.60 um) under the obstruction, so those views cannot be fed by a chip
+router and must not go to the chip.
 
 The specification allows 3% static IR drop per rail (36 mV at 1.2 V), split
 2.0% for the slice and 1.0% for the top, so by budget the block takes the
-whole 3% and leaves the chip nothing. The measured drops are far below the
-budget: 0.62 mV in a slice and 0.79 mV in the top, 1.41 mV (0.12%) summed on
-``VDD``. Each level was analysed with ideal supplies along all of its supply
-pins, which for the top means every TopMetal2 strap held at the supply over
-its whole length. If the chip accepts the measured figure, it has 2.88% (34.6
-mV) for its own grid up to the straps, including the drop along each strap
-from the point where the chip feeds it. The sign-off power figure of the
-block over the bench workload is 192.5 mW, of which 155.0 mW is counted on
-its macros, mostly the four slices at 38.7 mW each.
+whole 3% and leaves the chip nothing. The measured drops on ``VDD`` in the
+sign-off of run ``rel1`` are far below the budget: 0.59 mV in a slice and 0.76
+mV in the top, 1.35 mV (0.11%) added together (``VSS`` 0.39 and 0.77 mV). The
+project's own IR sum (``make check-ir-sum``) had not yet run in ``rel1`` when
+this was written. In run ``pass4-clean`` it gave 1.41 mV (0.12%). Each level
+was analysed with ideal supplies along all of its supply pins, which for the
+top means every TopMetal2 strap held at the supply over its whole length. If
+the chip accepts the measured figure, it has 2.89% (34.6 mV) for its own grid
+up to the straps, including the drop along each strap from the point where the
+chip feeds it. The sign-off power figure of the block over the bench workload
+in run ``rel1`` is 192.4 mW, of which 155.0 mW is counted on its macros,
+mostly the four slices at 38.7 mW each.
 
 Keep-outs
 ---------
 
 The LEF blocks Metal1 to TopMetal2 over the outline from y = 0 to 2,124.36
-um, so the chip routes nothing over the block. The pins can be reached only
-from outside the outline on their own layer. The LEF leaves the north strip
-of 20.52 um (y 2,124.36 to 2,144.88) unobstructed. We have not checked the
-layout there, so the chip should treat it as blocked as well. The block's core is inset from the outline by 20.16 um on the
-west and east, 18.9 um on the south and 20.52 um on the north, and the margin
-holds only pin wires. The block asks for no placement halo from the chip
-beyond room to reach the pins on their layers.
+um, so the chip routes nothing over the block. The signal pins can be reached
+only from outside the outline on their own layer, and the supply straps only
+at the west and east edges on TopMetal2. The LEF leaves the north strip of
+20.52 um (y 2,124.36 to 2,144.88) unobstructed. We have not checked the
+layout there, so the chip should treat it as blocked as well. The block's
+core is inset from the outline by 20.16 um on the west and east, 18.9 um on
+the south and 20.52 um on the north, and the margin holds only pin wires and
+the ends of the straps. The block asks for no placement halo from the chip
+beyond room to reach the pins and the strap ends on their layers. These
+figures are from the abstract of run ``rel1``.
+
+Antennas
+--------
+
+Each input pin of the abstract carries the gate area that its net reaches
+inside the block (``ANTENNAGATEAREA``), so the chip's antenna check sees the
+gates behind the block's inputs. Output pins carry no diffusion area. Inside
+the block a driver often joins its pin only through a metal above the pin's
+layer, and a checker would credit its diffusion to the pin's layer and pass a
+long wire there without a diode. The chip should therefore treat a net driven
+by one of the block's outputs as having no diode at the block's end. The
+abstract of run ``rel1`` gives gate area on all 128 inputs and no diffusion
+area. Abstracts built before commit ``de61b8b``, such as that of run
+``pass4-clean``, still give their outputs a diffusion area.
+
+The abstract carries no metal area behind a pin, so the chip's checker cannot
+see the block's own wires between an input pin and its gates. The chip's wire
+on the pin's layer adds to them, and the chip must keep its own cumulative
+ratio at each input below the kit's rule of 200 less the block's own ratio,
+or place a diode beside the pin. The block's own figure is the largest
+cumulative ratio behind the pin on a layer where no diode of the block joins.
+
+================ ========================= =============================
+inputs           largest own ratio,        pin and layer
+                 run ``rel1``
+================ ========================= =============================
+``smp_q``        196.19                    ``smp_q[18]``, Metal5
+``scan_in``      194.38                    ``scan_in[5]``, TopMetal1
+``smp_i``        191.23                    ``smp_i[31]``, Metal5
+``smp_valid``    154.56                    ``smp_valid[3]``, Metal3
+``test_mode``    144.42                    TopMetal1
+``rpt_ready``    110.71                    Metal4
+``rst_core_n``   74.26                     Metal3
+``cmd_data``     61.51                     ``cmd_data[3]``, Metal3
+``rst_sample_n`` 59.47                     Metal3
+``cmd_valid``    54.82                     Metal3
+``scan_en``      23.44                     Metal2
+================ ========================= =============================
+
+The check leaves out the two clock pins. In run ``rel1`` this leaves the chip
+a ratio of less than 4 at ``smp_q[18]``, and 39 of the 126 inputs are over
+100. The top's ECO repairs antennas to half the rule, but that repair did not
+reach these nets (run ``pass4-clean``, which repaired to the rule itself, gave
+195.18 at ``smp_q[16]``). Until that changes, the chip should place a diode
+beside every sample and scan input and beside any other input whose margin
+its own wire would use up. The figures come from the top's final
+database::
+
+    DB=build/flow/results/ihp-sg13g2/mps_top/base/6_final.odb \
+      openroad -exit -no_init -threads 2 scripts/antenna_inner.tcl >antenna_inner_top.log
+    python3 scripts/antenna_inner.py antenna_inner_top.log
+
+``make check-antenna-inner`` runs the same check on the slice, whose inputs
+the top drives.
 
 Scan
 ----
@@ -175,11 +282,12 @@ chains      clock          owner      flops per chain
 19          ``clk_sample`` top        68
 =========== ============== ========== ==================
 
-The longest chain has 1,886 flops, so one load takes 75.4 us at 25 MHz. No
-chain mixes the two clocks, and the scan shift simulation of run
-``pass4-clean`` shifted all 20. ``test_mode`` high forces every clock gate
-open and passes the reset pins straight to the registers, past the
-synchronizers, which are not on a chain. ``scan_en`` high selects shift.
+The chain lengths are those of run ``rel1``. The longest chain has 1,886
+flops, so one load takes 75.4 us at 25 MHz. No chain mixes the two clocks, and
+the scan shift simulation of run ``rel1`` shifted all 20. ``test_mode`` high
+forces every clock gate open and passes the reset pins straight to the
+registers, past the synchronizers, which are not on a chain. ``scan_en`` high
+selects shift.
 
 Neither control is timed while it changes. Sign-off holds both constant in
 each mode, and only the implementation flow checks their transitions (see
@@ -187,7 +295,7 @@ each mode, and only the implementation flow checks their transitions (see
 
 - Change ``scan_en`` at least 40 ns before the next edge of either clock.
   ``scan_en`` settles at every scan flop about 13 ns after the pin at the
-  slow corner.
+  slow corner, on the sign-off parasitics of run ``pass4-clean``.
 - Set ``test_mode`` before the resets are released and hold it for the whole
   test.
 
@@ -205,15 +313,18 @@ Views
      - nothing; slices and SRAMs are included
    * - ``mps_top.lef``
      - floorplan and routing of the chip
-     - only the outline, the pins and one obstruction per layer; each pin
-       carries the gate or diffusion area behind it for the antenna check
+     - only the outline, the pins and one obstruction per layer; inputs carry
+       the gate area behind them, outputs no diffusion area, and no pin the
+       metal area behind it (see *Antennas*)
    * - ``mps_top_slow.lib``
      - chip setup timing (1.08 V, 125 C)
-     - a model of the ports only, with no internal paths and no power; the
-       input driver is left out, so the chip times its own driver; the
-       ``scan_en`` and ``test_mode`` arcs are written with both controls free
+     - a model of the ports only, with no internal paths, no power and no
+       OCV; the input driver is left out, so the chip times its own driver;
+       written in the flow's mode, with ``scan_en`` and ``test_mode`` free,
+       so the reset arcs do not hold (see *Resets*); two pairs of
+       clock-tree-path arcs on each clock pin (see *Clocks and port budgets*)
    * - ``mps_top_typ.lib``
-     - typical timing
+     - typical timing (1.20 V, 25 C)
      - as the slow view
    * - ``mps_top_fast.lib``
      - chip hold timing (1.32 V, -40 C)
@@ -222,17 +333,37 @@ Views
      - chip netlist, gate-level simulation
      - no supply pins; each slice is an instance of ``mps_slice``, whose
        netlist is ``build/handoff/mps_slice/mps_slice.v``
-   * - ``mps_top.spef``
+   * - ``mps_top_nominal.spef``
      - the top's own wires for the chip's timing
-     - one extraction with the flow's nominal rules for the kit, not one per
-       corner; the slices' wires are in their own SPEF
-   * - ``mps_top.sdc``
-     - the block's own constraints, for reference
-     - one file for all modes, see below
+     - one extraction, because the kit's OpenRCX rules hold a single model;
+       the slices' wires are in their own SPEF
+   * - ``mps_top_func.sdc``
+     - the block's own constraints in mode ``func``, for reference
+     - budgets referred to one register of each clock (see below)
+   * - ``mps_top_shift.sdc``
+     - the same in mode ``shift``
+     - as the ``func`` view
 
-The SDC selects its mode from the environment variable ``SIGNOFF_MODE``
-(``func`` or ``shift``). Without it the file is in the implementation flow's
-mode, which is not a sign-off mode. It reads the mean clock arrival through a
-helper that comes with the sign-off installation (``at_mean_arrival``), so it
-cannot be read on its own elsewhere. The chip's constraints should take the
-budgets from the table above instead.
+Each corner's Liberty view is written in an OpenROAD session of its own, so
+that each corner keeps its own clock-to-output. All three are written on the
+nominal extraction. The SPEF is that extraction, and its nets total
+488.4 pF in run ``rel1``. Sign-off extracts again at each corner and puts the
+top's wire capacitance at 547.0, 488.4 and 429.8 pF at slow, typical and fast
+in the same run. A chip that times the block with this SPEF should therefore
+scale the top's wire capacitance by 1.12 at slow and by 0.88 at fast.
+
+The two SDC files are plain SDC, one per sign-off mode, which any timer can
+read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the
+final database with all three corners loaded and writes what the timer
+resolved. Each port budget is given against the clock pin of one register
+near the mean clock arrival (``-reference_pin``), in run ``rel1``
+``u_dll/early_q[1][12]`` for ``clk_core`` and ``sample_q[7]`` for
+``clk_sample``. The files hold the mode's case
+analysis on ``scan_en`` and ``test_mode``, the 5% OCV derates, the
+``sg13g2_buf_2`` drivers and the 10 fF loads. Read back in ``sta`` on the
+hand-off netlist, SPEF and slow Liberty of run ``pass4-clean``, they gave the
+same worst slack in each mode as the committed constraints (run record
+*Integration trial of the top's views*). This read-back is not part of
+``make signoff`` and was not repeated on the views of run ``rel1``. They describe the block on its own,
+so the chip's constraints should take the budgets from the table in *Clocks
+and port budgets* instead.

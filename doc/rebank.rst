@@ -8,14 +8,17 @@ shape, so the buffer is now two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` banks,
 (n mod 1024) / 2 of bank n mod 2). Port A of each bank writes on
 ``clk_sample`` and port B reads on ``clk_core``. Both read streams advance one
 chip per cycle and start on opposite parity, so they never meet on a bank. The
-read latency of 4 cycles and every other cycle count are unchanged. Figures
-below are from run ``pass4-clean``.
+read latency of 4 cycles and every other cycle count are unchanged. Each
+figure below names the run it comes from, run ``rel1`` (the release run, a
+``make signoff`` from a fresh clone of commit ``fb876d9``) wherever it gives
+the figure.
 
 Placement
 ---------
 
 Coordinates are the lower-left and upper-right corners in um, from the
-lower-left corner of the level's outline.
+lower-left corner of the level's outline, in the final databases of run
+``rel1``.
 
 =============== ===== ============================ =========== ===========
 instance        level corners (um)                 orientation pins face
@@ -49,21 +52,23 @@ Read pipeline
 -------------
 
 The slack of each stage is the worst over its registers or macro pins in the
-``func`` mode of the slice's sign-off, setup at the slow corner and hold at
-the fast corner, both with extracted parasitics and 5% OCV.
+``func`` mode of the slice's sign-off in run ``rel1``, setup at the
+slow corner and hold at the fast corner, both with extracted parasitics and
+5% OCV. A register's scan input is left out, so hold is that of the
+functional path.
 
 ===== ========================================= ============ ==========
 cycle stage (endpoint)                          setup (slow) hold (fast)
 ===== ========================================= ============ ==========
-0     read address register (``bank_addr``,     +4.36 ns     +0.27 ns
+0     read address register (``bank_addr``,     +4.24 ns     +0.26 ns
       ``bank_en``), from the slice control
-1     addressed bank samples the address        +6.77 ns     +0.15 ns
+1     addressed bank samples the address        +6.10 ns     +0.18 ns
       (``B_ADDR``, ``B_MEN``, ``B_REN``)
-2     bank output register (``bank_out``), from +0.36 ns     +2.26 ns
+2     bank output register (``bank_out``), from +0.40 ns     +2.23 ns
       the bank's ``B_DOUT`` with no logic
-3     select register (``main_word``; the       +4.65 ns     +0.25 ns
-      prefetch stream's ``pre_word``)           (+4.28 ns)   (+0.26 ns)
-4     delay-line head (``main_head``)           +6.68 ns     +0.13 ns
+3     select register (``main_word``; the       +4.64 ns     +0.25 ns
+      prefetch stream's ``pre_word``)           (+4.22 ns)   (+0.25 ns)
+4     delay-line head (``main_head``)           +6.61 ns     +0.14 ns
 ===== ========================================= ============ ==========
 
 Stage 2 is the slice's worst setup path. The bank's read output at the slow
@@ -76,19 +81,23 @@ Measured latencies
 ================================ ============ ===============================================
 figure                           measured     run
 ================================ ============ ===============================================
-read latency, address register   4 cycles     unit bench ``tb/run_bench.sh chipbuf`` on the RTL
-to delay-line head                            of ``pass4-clean``: 8,670 reads on the main
-                                              stream, all 4 cycles
+read latency, address register   4 cycles     unit bench ``tb/run_bench.sh chipbuf`` at commit
+to delay-line head                            ``fb876d9``, before the release run: 8,670 reads
+                                              on the main stream, all 4 cycles
 read latency in the full design  4 cycles     top bench ``test=workload`` with the read probe
-                                              (``make check-latency``): main and prefetch
+                                              (``make check-latency``) at commit ``fb876d9``,
+                                              before the release run: main and prefetch
                                               stream of each of the four slices, every read
                                               at its head after 4 cycles and no other
                                               latency fitting
-cycles per search (256           4,096        top bench ``test=workload`` in the ``pass4-clean``
-hypotheses, four antennas)                    sign-off, ``FIGURE search_cycles 4096`` over 5
-                                              intervals, 8 passes; the same on the final
-                                              netlists
+cycles per search (256           4,096        top bench ``test=workload`` in both sign-offs
+hypotheses, four antennas)                    of run ``rel1``, ``FIGURE search_cycles 4096``
+                                              over 5 intervals, 8 passes; the same on the
+                                              final netlists
 ================================ ============ ===============================================
 
 Both meet the original specification: a buffer read reaches the delay-line
 head 4 cycles after its address, and one search takes 4,096 cycles.
+The two latency rows are not yet from run ``rel1``, whose ``make
+check-latency`` had not run when this was written. The RTL is the same
+frozen RTL in both.

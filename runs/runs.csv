@@ -16,3 +16,7 @@ pass4,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.405,0,+0.029,0,0,23747,5348
 pass4,2026-12-24,mps_top,GDS and sign-off (ECO),+0.193,0,+0.048,0,0,21812,385223,pass4.rst
 pass4-clean,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.363,0,+0.021,0,0,23747,534847,pass4.rst
 pass4-clean,2026-12-24,mps_top,GDS and sign-off (ECO),+0.020,0,+0.044,0,0,21813,385233,pass4.rst
+pass5,2026-12-24,mps_top,GDS and timing sign-off only (ECO),+0.510,0,+0.062,0,not run,21812,385235,pass5.rst
+pass5b,2026-12-24,mps_top,GDS (ECO with antenna margin) and strict antenna check only,not run,not run,not run,0,not run,not counted,not counted,pass5.rst
+rel1,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.405,0,+0.029,0,0,23747,534847,release.rst
+rel1,2026-12-24,mps_top,GDS and sign-off (ECO),+0.510,0,+0.062,0,0,21812,385235,release.rst

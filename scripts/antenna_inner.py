@@ -33,7 +33,7 @@ def main():
         if not match or index + 1 >= len(lines):
             continue
         required = re.match(r"\s+Required ratio:\s+([\d.]+) \(Cumulative area\)", lines[index + 1])
-        if required and float(required.group(1)) <= args.rule and pin is not None:
+        if required and 0 < float(required.group(1)) <= args.rule and pin is not None:
             worst[pin] = max(worst[pin], float(match.group(1)))
     if not worst:
         sys.exit("ANTENNA INNER FAIL: no input pin in the log")
