@@ -32,7 +32,7 @@ COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/commo
 
 .PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
-  signoff-early signoff views cell-table lint ci clean FORCE
+  signoff-early signoff views views-mps_slice views-mps_top cell-table lint ci clean FORCE
 all: place-slice
 
 # Technology
@@ -92,10 +92,12 @@ define layout_inputs
 INPUTS_$(1).cts = $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.sdc flow/$(1)/clock_pre.tcl flow/$(1)/clock.tcl \
   flow/common/macro_clock.tcl $(2)
 INPUTS_$(1).grt = $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc flow/common/fastroute.tcl $(3)
-INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc
-INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl $(4)
+INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc flow/common/cut_spacing.tcl \
+  flow/common/route_pre.tcl flow/common/route_post.tcl
+INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl \
+  flow/common/cut_spacing.tcl $(4)
 endef
-$(eval $(call layout_inputs,mps_slice))
+$(eval $(call layout_inputs,mps_slice,,flow/mps_slice/antennas.tcl))
 # The top's tree and timing repair read the slice's timing views, and its
 # floorplan the slice's abstract
 SLICE_RESULTS = $(call RESULTS,mps_slice)
@@ -311,9 +313,13 @@ define level_views
 	done
 endef
 
-views: $(STAMPS)/mps_slice.abstract.done $(STAMPS)/mps_top.abstract.done
+views-mps_slice: $(STAMPS)/mps_slice.abstract.done
 	$(call level_views,mps_slice)
+
+views-mps_top: $(STAMPS)/mps_top.abstract.done
 	$(call level_views,mps_top)
+
+views: views-mps_slice views-mps_top
 	ls -l $(HANDOFF)/*
 
 # Integration trial
@@ -348,25 +354,28 @@ cell-table:
 # Sign-off
 #
 # Both levels to GDS and views, the signoff command on each level (the top's
-# reads the slice's report), then the project's own checks. The two klayout
-# antenna runs take half an hour each on one core, so they start first and
-# run beside the rest. Every step runs; make fails at the end if any failed.
-SIGNOFF_BACKGROUND = check-antenna-top check-antenna-slice
+# reads the slice's report, so it starts once the slice's run has ended), then
+# the project's own checks. The slice's signoff run and its klayout antenna
+# run start as soon as the slice's views are written and run beside the top's
+# flow; the top's antenna run starts once the top's GDS is written. Every step
+# runs; make fails at the end if any failed.
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
   check-ir-sum check-hier-selftest check-antenna-selftest check-antenna-inner check-antenna-inner-selftest \
   bench-selftest check-latency check-latency-selftest
 # SIGNOFF_ARGS goes to each signoff run, for example "-j 12 --record".
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: views-mps_slice
 	@failed=""; pids=""; \
-	for check in $(SIGNOFF_BACKGROUND); do \
-	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 & pids="$$pids $$!:$$check"; \
-	done; \
-	for config in mps_slice mps_top; do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_$$config.log 2>&1 || failed="$$failed signoff:$$config"; \
-	  tail -1 $(REPORTS)/signoff_$$config.log; \
-	done; \
+	signoff run signoff/mps_slice.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory check-antenna-slice >$(REPORTS)/check-antenna-slice.log 2>&1 & pids="$$pids $$!:check-antenna-slice"; \
+	$(MAKE) --no-print-directory views-mps_top >$(REPORTS)/views-mps_top.log 2>&1 || failed="$$failed views-mps_top"; \
+	echo "views-mps_top: $$(tail -1 $(REPORTS)/views-mps_top.log)"; \
+	$(MAKE) --no-print-directory check-antenna-top >$(REPORTS)/check-antenna-top.log 2>&1 & pids="$$pids $$!:check-antenna-top"; \
+	wait $$slice || failed="$$failed signoff:mps_slice"; \
+	tail -1 $(REPORTS)/signoff_mps_slice.log; \
+	signoff run signoff/mps_top.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top.log 2>&1 || failed="$$failed signoff:mps_top"; \
+	tail -1 $(REPORTS)/signoff_mps_top.log; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(REPORTS)/$$check.log)"; \

@@ -292,6 +292,8 @@ puts "ECO: $changed new, resized or moved cells; wires of $rerouted nets removed
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1]
+source $::env(PROJECT)/flow/common/cut_spacing.tcl
+cut_spacing_widen
 detailed_route {*}$route_args
 
 # 5. Antennas, fill, supplies
@@ -326,6 +328,7 @@ while {$round < 3 && [repair_antennas]} {
   incr round
 }
 check_antennas
+cut_spacing_restore
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

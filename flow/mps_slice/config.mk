@@ -100,6 +100,16 @@ export HOLD_SLACK_MARGIN = 0.05
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Detailed routing keeps cuts of different nets 0.23 um apart, 10 nm over the
+# kit's rule, because the kit's Magic input rules merge cuts at exactly
+# 0.22 um and sign-off's LVS then reads a short (flow/common/cut_spacing.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(COMMON)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON)/route_post.tcl
+
+# A diode beside each input pin before global routing
+# (flow/mps_slice/antennas.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
+
 # Sign-off ECO on the routed database (flow/common/eco.tcl). Sign-off holds
 # clock pins to 150 ps at the typical corner. The hold margin is below the
 # flow's 0.05 ns, since sign-off read hold within 0.01 ns of the ECO's own

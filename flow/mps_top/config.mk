@@ -107,6 +107,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK)/antennas.tcl
 # so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Detailed routing keeps cuts of different nets 0.23 um apart, 10 nm over the
+# kit's rule, because the kit's Magic input rules merge cuts at exactly
+# 0.22 um and sign-off's LVS then reads a short (flow/common/cut_spacing.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(COMMON)/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON)/route_post.tcl
+
 # Sign-off ECO on the routed top (flow/common/eco.tcl). Without it the routed
 # top missed a recovery check by 0.01 ns and two hold checks in the flow's own
 # final report; with the slice's form of it, sign-off found slew and load
