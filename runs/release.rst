@@ -108,3 +108,107 @@ check had no item on this net, whose top wiring differs there.
 What stands open is the slice's metal behind each pin as seen from outside:
 a diode inside the slice at each input pin, or the partial metal area in
 the abstract with a checker that reads it.
+
+All 12 items of that report are this one gate: its two poly shapes, on each
+of the six cumulative rules ``Ant.b_Metal2`` to ``Ant.b_TopMetal2``.
+
+Final results of ``rel2``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rel2`` ran to its end, with ``signoff run --release`` on both levels
+(3 cores each) started beside it once the slice's sign-off had ended. It
+gave no verdict that counts:
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF FAIL on ``lvs``: one short; setup +0.373 ns,
+                            hold +0.029 ns, DRC 0, 38.7 mW
+slice ``--release``         SIGNOFF FAIL on ``lvs`` (the same short)
+top ``signoff run``         SIGNOFF FAIL on ``drc`` (klayout killed), ``lvs``
+                            (slice not clean) and ``levels`` (slice's report
+                            FAIL); setup +0.167 ns, hold +0.052 ns
+top ``--release``           did not end cleanly (see below)
+strict antenna, top         fail: 12 items, one gate, 1,675.7 (above)
+own checks                  all others pass, as in ``rel1``
+=========================== ====================================================
+
+**Slice short.** Sign-off's LVS of the slice::
+
+    FAIL  lvs   shorts: 1 shorts: u_corr_array/g_corr[15].u_corr/_128_ [u_corr_array/g_corr[15].u_corr/_439_/Y (361.68, 863.73)]
+                with u_corr_array/g_corr[15].u_corr/_140_ [u_corr_array/g_corr[15].u_corr/_451_/Y (359.04, 867.51)]
+
+The two nets meet at pins C and B of ``_452_`` (``sg13g2_nor3_1`` at
+(361.92, 865.62) um). The router put a Via1 on each pin at off-track
+points, x = 363.805 and 363.395 um, so the two 0.19 um cuts stand exactly
+0.22 um apart, the kit's minimum (``SPACING 0.22`` of Via1 in the kit's
+LEF). The router's checker, the kit's DRC deck (0 items) and a trace of
+the metals and cuts of the GDS in that window in KLayout (no shape shared
+by the two nets) found nothing. The kit's Magic input rules read each Via1 to
+Via4 cut with ``grow 5``, ``grow 105``, ``shrink 105``, so two cuts at
+0.22 um touch once grown and merge into one contact, which joins both
+pins' Metal1 and Metal2. That is the short that sign-off's extraction reads.
+Run ``rel1``'s slice had no such pair. With the cut spacing set to 0.23 um,
+the router's checker (``drt::check_drc``) finds exactly this pair in
+``rel2``'s slice and none in its top.
+
+Fix (commit ``8ae77fd``): the detailed router works to 0.23 um between cuts
+of Via1 to Via4, in the flow's routing stage and in the ECO, and the kit's
+0.22 um is put back before each database is written
+(``flow/common/cut_spacing.tcl``). The layout only gets more room; the
+database keeps the kit's rules.
+
+**Top DRC.** One klayout process of the top's DRC (``extra4``, the kit's
+extra rules) was killed by the kernel's out-of-memory killer at 14.2 GB
+resident, while both release runs, with their own klayout runs, worked
+beside it::
+
+    ERROR drc   run: klayout exited with -9: no output
+    Out of memory: Killed process 29356 (klayout.bin) total-vm:16516460kB, anon-rss:14211148kB
+
+A release run must not run beside a recording run of the top: on 47 GB
+the two DRC runs of the top do not fit.
+
+**Top release run.** Beside it, besides the DRC above, its ``rtl`` check
+read 39 registers and 8 macro inputs as different from the RTL
+(``u_dll.diff_*``, the slices' ``ctl_readout`` and ``ctl_track``), with 7
+RTL registers unpartnered. The same netlist passed ``rtl`` in the recording
+run beside it, and run ``rel1``'s release run passed it (7 of 7 items) on
+the same RTL and synthesis. We have not found the cause; the item is listed
+open until a release run that runs alone passes it.
+
+**Antenna fix** (commit ``8ae77fd``, ``flow/mps_slice/antennas.tcl``):
+before global routing, the slice puts an ``sg13g2_antennanp`` in the first
+row beside each of its 100 inputs other than the two clocks, so that the router joins it to
+the pin's wire on the lowest metals. The slice's clock inputs are left out:
+``clk_core``'s net in ``rel2`` reaches its root buffer over Metal2, and
+``clk_sample``'s climbs at once to Metal4 (712 um) without a gate on
+Metal2 or Metal3. The top's strict check judges both through the merged
+layout; a diode on them is open as a weakness.
+
+Top setup at sign-off was +0.167 ns in ``rel2`` against +0.510 ns in
+``rel1``. Sign-off's worst path (func, slow) in ``rel2`` is
+``res_bin[96]$_DFF_PN0_/Q`` to ``u_profile_sum/sum23_q[28]$_DFF_P_/D``;
+in ``rel1`` it was ``u_profile_sum/cp_rd_data[1]`` to
+``u_peak_select/list_value_q[3][24]``. The top's ECO log gives its own
+worst setup slack (nominal extraction) before and after the round:
+
+======= ============ =========== ==========
+run     ECO before   ECO after   sign-off
+======= ============ =========== ==========
+rel1    +0.52 ns     +0.89 ns    +0.510 ns
+rel2    +0.28 ns     +0.62 ns    +0.167 ns
+======= ============ =========== ==========
+
+So the two tops differ already as routed, before the ECO (their slices'
+results differ, and with them the top's placement), the ECO's repair does
+not reach its aim of 0.8 ns in ``rel2``, and sign-off's slow corner reads
+about 0.4 ns less than the ECO in both runs. The spread between builds is
+open.
+
+.. image:: pictures/rel2_top_overview.png
+   :width: 640
+
+Run ``rel2``'s routed top (``scripts/layout_picture.py`` with the slice's
+database): slices in green with their SRAMs in grey, the strip's cells in
+blue, the strip's three SRAMs in grey.

@@ -20,3 +20,5 @@ pass5,2026-12-24,mps_top,GDS and timing sign-off only (ECO),+0.510,0,+0.062,0,no
 pass5b,2026-12-24,mps_top,GDS (ECO with antenna margin) and strict antenna check only,not run,not run,not run,0,not run,not counted,not counted,pass5.rst
 rel1,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.405,0,+0.029,0,0,23747,534847,release.rst
 rel1,2026-12-24,mps_top,GDS and sign-off (ECO),+0.510,0,+0.062,0,0,21812,385235,release.rst
+rel2,2026-12-24,mps_slice,GDS and sign-off (ECO); LVS short,+0.373,0,+0.029,0,0,not counted,not counted,release.rst
+rel2,2026-12-24,mps_top,GDS and sign-off (ECO); DRC killed (memory),+0.167,0,+0.052,0,not run,not counted,not counted,release.rst
