@@ -60,7 +60,8 @@ export PDN_TCL = $(BLOCK)/pdn.tcl
 export MAKE_TRACKS = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL = $(BLOCK)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+# TopMetal2 carries only the supply straps (flow/mps_top/fastroute.tcl)
+export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
