@@ -187,5 +187,5 @@ What was not run
 ----------------
 
 This pass was not signed off as a whole: DRC, LVS, power, IR and the
-function checks ran only in the release run (*Release run*). The slice was
+function checks ran only in the release run (*Release runs*). The slice was
 not rebuilt from synthesis here.

@@ -1,5 +1,8 @@
-Release run (rel1)
-==================
+Release runs (rel1, rel2, rel3)
+===============================
+
+Run ``rel1``
+------------
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
 commit ``fb876d9`` with an empty ``build/``, one call from 16:45 to
@@ -212,3 +215,105 @@ open.
 Run ``rel2``'s routed top (``scripts/layout_picture.py`` with the slice's
 database): slices in green with their SRAMs in grey, the strip's cells in
 blue, the strip's three SRAMs in grey.
+
+Run ``rel3``
+------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``8ae77fd`` with an empty ``build/``, one call from 22:05 to 01:58
+UTC (13,972 s), not stopped or repeated, with nothing else running beside it
+but the two release runs below. Commit ``8ae77fd`` adds the cut spacing
+margin and the slice's input diodes (*Run rel2*), and ``make signoff`` now
+runs the slice's sign-off beside the top's flow. ``signoff run --release``
+ran on the slice once its recording run had ended (3 cores, beside the top's
+flow and sign-off, no DRC of the top yet running) and on the top once its
+recording run had ended (8 cores, beside the project's own checks).
+
+Results
+~~~~~~~
+
+``make signoff`` ended with ``make signoff: failed: signoff:mps_top`` (exit
+2). Every other step passed:
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF PASS: setup +0.384 ns, hold +0.023 ns,
+                            LVS clean, 38.7 mW
+slice ``--release``         SIGNOFF PASS
+top ``signoff run``         SIGNOFF FAIL on ``drc`` only (one TM2.bR item);
+                            setup +0.518 ns, hold +0.045 ns, 192.5 mW
+top ``--release``           SIGNOFF FAIL on ``drc`` only (the same item);
+                            ``rtl``, ``lvs`` and ``record`` pass
+flat timing                 pass: setup +0.384 ns, hold +0.023 ns
+utilization                 pass: 56.5%
+channels                    pass: 19.68 to 20.16 um
+IR sum                      pass: 1.52 mV, 0.13%
+scan shift                  pass: slice 4 chains, top 20
+four-state reset            pass at both levels and on the slice netlist
+memory check                pass
+read latency                pass: 4 cycles in all 9 figures
+strict antenna, slice       pass: no item
+strict antenna, top         pass: no item
+slice inner antenna ratio   pass: 96.16 at most (``ctl_track``), limit 100
+self-tests                  each check refused its bad input
+=========================== ====================================================
+
+Sign-off of the slice, from its reports::
+
+    SIGNOFF PASS mps_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  lvs          11 of 11 items passed, 636 s
+    (--release) SIGNOFF PASS mps_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off of the top::
+
+    FAIL  drc          3 of 4 items passed, 6810 s
+            fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines if, at least one
+            line is wider than 2.5 um and the parallel run is more than 50.0 um is 5.0 um' at (929.42, 308.95) in mps_top
+    SIGNOFF FAIL mps_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, faults, record
+    (--release) PASS  rtl  7 of 7 items passed;  PASS  record  18 of 18 items passed
+    (--release) SIGNOFF FAIL mps_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+The strict antenna checks::
+
+    (top)   antenna: 0 items, worst readable ratio 0.0, 0 over 220 or unread
+    (slice) antenna: 0 items, worst readable ratio 0.0, 0 over 220 or unread
+
+**The DRC item.** The only signal wire on TopMetal2 in the top's final
+database is net ``eco_datanet_7113797``, a net that the top's ECO made when it
+buffered a data net: 392 um along y = 306.0 um from x = 733.3 to 1,125.5 um,
+3.9 um from the edge of the 6 um ``VDD`` strap centred at y = 313.9 um. The
+kit's rule TM2.bR asks for 5.0 um there, and the router does not know it.
+The flow kept signals off TopMetal2 only by a global-route adjustment of 1.0,
+and the ECO routes with ``-allow_congestion``, which may still use a layer
+without capacity. Fix (commit ``9aef476``): the top's highest routing layer
+is TopMetal1 (``MAX_ROUTING_LAYER``), so TopMetal2 carries only the supply
+straps. It needs a new ``make signoff``; see *Top flow on commit 9aef476*
+below for how far it was run.
+
+**Antennas.** With a diode beside each of the slice's 100 non-clock inputs
+(``Slice input diodes: 100``) and the ECO's margin acting on the cumulative
+ratios, the strict check finds nothing at either level, and the top's own
+inputs now keep at most 95.44 (``smp_valid[1]``, Metal3) behind any input,
+none over 100, against 196.19 and 39 inputs over 100 in run ``rel1``.
+
+**Cut spacing.** Both detailed routes and both ECOs ran with the 0.23 um
+cut spacing (``Cut spacing: 4 rules from 220 to 230 for routing`` and back
+to 220 before each write); sign-off's LVS found no short at either level.
+
+**Top setup.** The ECO's own figure went from +0.14 ns before the round to
++0.70 ns after it; sign-off read +0.518 ns at the slow corner (+0.510 in
+``rel1``, +0.167 in ``rel2``). The ECO's clock-sink slew ended at 0.1536 ns
+at ``u_slice0/clk_core``, with 4 sinks over its aim of 0.15 ns; sign-off's
+clock slew check reads the top's 3,610 register clock pins (worst within its
+150 ps), not the slices' clock pins, and its ``electrical`` check of the
+Liberty limits passed.
+
+.. image:: pictures/rel3_top_overview.png
+   :width: 640
+
+.. image:: pictures/rel3_slice_final.png
+   :width: 300
+
+Run ``rel3``'s routed top (slices green with their SRAMs grey, the strip
+blue) and its slice.

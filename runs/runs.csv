@@ -22,3 +22,5 @@ rel1,2026-12-24,mps_slice,GDS and sign-off (ECO),+0.405,0,+0.029,0,0,23747,53484
 rel1,2026-12-24,mps_top,GDS and sign-off (ECO),+0.510,0,+0.062,0,0,21812,385235,release.rst
 rel2,2026-12-24,mps_slice,GDS and sign-off (ECO); LVS short,+0.373,0,+0.029,0,0,not counted,not counted,release.rst
 rel2,2026-12-24,mps_top,GDS and sign-off (ECO); DRC killed (memory),+0.167,0,+0.052,0,not run,not counted,not counted,release.rst
+rel3,2026-12-25,mps_slice,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.384,0,+0.023,0,0,not counted,651918,release.rst
+rel3,2026-12-25,mps_top,GDS and sign-off (ECO); one TM2.bR DRC item,+0.518,0,+0.045,0,1,not counted,477737,release.rst
