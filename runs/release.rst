@@ -317,3 +317,35 @@ Liberty limits passed.
 
 Run ``rel3``'s routed top (slices green with their SRAMs grey, the strip
 blue) and its slice.
+
+Top flow on commit ``9aef476``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not a sign-off run. In run ``rel3``'s clone, checked out at commit
+``9aef476`` with a copy of ``rel3``'s build (the slice's results and its
+sign-off report unchanged), ``make final-top NUM_CORES=8`` rebuilt the top
+from its floorplan (02:03 to 02:46 UTC), then ``make check-antenna-top`` and
+``signoff run signoff/mps_top.toml --release -j 8`` ran on it, the latter
+against run ``rel3``'s record:
+
+- no signal wire on TopMetal2 in the final DEF (0 segments; 16 on
+  TopMetal1);
+- the top's ECO: +0.74 ns before its round and +0.75 ns after (its own
+  nominal figure); clock-sink slew 0.162 ns at ``u_slice0/clk_core``, 3 sinks
+  over its aim of 0.15 ns;
+- strict antenna check: ``ANTENNA PASS``, no item;
+- the release run: every check passes but ``record``; its DRC (the kit's
+  deck without the extra rules, which a release of over 10,000 cells leaves
+  out) passes::
+
+      PASS  drc          3 of 3 items passed, 997 s
+      FAIL  record       16 of 18 items passed, 0 s
+              fail setup_slack_ns: 0.27926, recorded as 0.51778 (within 0.174)
+              fail wire_length_um: 2.7158e+06, recorded as 2.4948e+06 (within 4.99e+04)
+      SIGNOFF FAIL mps_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+So the TM2.bR item is gone, but the run is no sign-off: its DRC left out
+the extra rules, its layout is a new one whose figures were not recorded,
+and the top's setup slack at sign-off fell to +0.279 ns (hold +0.056 ns),
+another step in the spread between builds that stays open. The next
+``make signoff`` from a fresh clone records this layout's figures.
