@@ -84,7 +84,7 @@ SETTINGS_grt = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 SETTINGS_route = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS OR_SEED
-SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_BUFFER \
+SETTINGS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES ADDITIONAL_GDS ECO_TCL ECO_SLOW_CAP_FACTOR ECO_FAST_CAP_FACTOR ECO_CLOCK_SLEW ECO_CLOCK_BUFFER ECO_DATA_BUFFER \
   ECO_LIMIT_FRACTION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_REPEATER_UM ECO_ANTENNA_MARGIN \
   SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN FILL_CELLS
 
@@ -94,7 +94,7 @@ INPUTS_$(1).cts = $(call RESULTS,$(1))/3_place.odb $(call RESULTS,$(1))/3_place.
 INPUTS_$(1).grt = $(call RESULTS,$(1))/4_cts.odb $(call RESULTS,$(1))/4_cts.sdc flow/common/fastroute.tcl $(3)
 INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_grt.sdc flow/common/cut_spacing.tcl \
   flow/common/route_pre.tcl flow/common/route_post.tcl
-INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl \
+INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_spef.tcl \
   flow/common/cut_spacing.tcl $(4)
 endef
 $(eval $(call layout_inputs,mps_slice,,flow/mps_slice/antennas.tcl))

@@ -61,8 +61,10 @@ proc eco_report {when} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Parasitics from flow/common/eco_extract.tcl, run on the same database
-read_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
+# Parasitics from flow/common/eco_extract.tcl, run on the same database, one
+# set for each corner (flow/common/eco_spef.tcl)
+source [file dirname [info script]]/eco_spef.tcl
+eco_read_spefs 6_1_eco_before
 set ::eco_sinks [eco_clock_sinks]
 puts "ECO: [llength $::eco_sinks] clock sinks"
 eco_report before
@@ -335,7 +337,6 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Figures after the round, from the new wires (the extraction re-encodes the
 # wires in memory only, after the database is written)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
-read_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+eco_write_spefs 6_1_eco_after
+eco_read_spefs 6_1_eco_after
 eco_report after

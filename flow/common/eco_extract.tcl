@@ -5,5 +5,5 @@
 # pin with an extended point), so the ECO's own session only reads the SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_eco_before.spef
+source [file dirname [info script]]/eco_spef.tcl
+eco_write_spefs 6_1_eco_before

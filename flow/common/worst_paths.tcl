@@ -19,14 +19,32 @@ foreach endpoint [split [string trim [read [open $::env(WORST_PATHS)]]] "\n"] {
     continue
   }
   set path_end [lindex $ends 0]
+  # With propagated clocks the points begin with the launch clock's tree
+  # (from the clock port); the data path starts at the startpoint pin
   set points [get_property $path_end points]
+  set start_pin [get_property $path_end startpoint]
+  set first 0
+  foreach point $points {
+    if {[get_full_name [get_property $point pin]] eq [get_full_name $start_pin]} break
+    incr first
+  }
+  if {$first >= [llength $points]} {
+    error "worst_paths: startpoint [get_full_name $start_pin] is not on the path to $endpoint"
+  }
+  set points [lrange $points $first end]
   set crosses {}
   set longest 0.0
   set fanout 0
   foreach point $points {
     set pin [get_property $point pin]
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
+    # A block port (an input's startpoint) has no cell of its own
+    if {[$pin is_top_level_port]} {
+      set cell ""
+      set master ""
+    } else {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+    }
     if {$master eq "mps_slice"} { lappend crosses "slice pin [get_full_name $pin]" }
     if {[string match RM_IHPSG13* $master]} { lappend crosses "SRAM [get_full_name $cell]" }
     if {[get_property $pin direction] eq "output"} {
