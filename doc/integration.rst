@@ -12,19 +12,18 @@ not need). What is seen at the ports, packets and reports included, is
 specified in *REMBANG-MPS interface*.
 
 Every figure below names the run it was taken from. Most are from run
-``rel3``, a ``make signoff`` from a fresh clone of commit ``8ae77fd``, in
-which the slice passed the ``signoff`` command and the top passed every check
-but one DRC item (a signal wire on TopMetal2 too close to a supply strap,
-fixed in the flow since; see the run record *Release runs*). Those that
-``make signoff`` does not produce (the integration trial, the read-back of the
-SDC files and the settling time of ``scan_en``) are from run
-``pass4-clean``, a ``make signoff`` of commit ``9855c8f``, and say so.
+``rel4``, the release run: a ``make signoff`` from a fresh clone of commit
+``d601215``, in which both levels passed the ``signoff`` command and their ``signoff run --release`` (run record *Release runs*). Those that
+``make signoff`` does not produce (the read-back of the SDC files and the
+settling time of ``scan_en``) are from run ``pass4-clean``, a ``make
+signoff`` of commit ``9855c8f``, and say so. The integration trial ran on the
+views of both runs (run record *Integration trial of the top's views*).
 
 Pins
 ----
 
 Coordinates are in um from the lower-left corner of the outline, from the
-abstract of run ``rel3`` (the same as in run ``rel1``). Every signal pin
+abstract of run ``rel4`` (the same as in runs ``rel1`` and ``rel3``). Every signal pin
 sits on the outline edge.
 West and east pins are 0.72 x 0.20 um on Metal3, south pins 0.20 x 0.72 um
 on Metal2. For a bus the table gives the range from its lowest to its highest
@@ -62,11 +61,11 @@ Clocks and port budgets
 
 ============== ============== ============================== ==============================
 clock          period         registers at the block's pins  latency inside the block,
-                                                             run ``rel3``
+                                                             run ``rel4``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.24, 2.12, 1.52 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.90, 1.87, 1.32 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.30, 2.14, 1.52 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.58, 1.66, 1.17 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
@@ -75,9 +74,9 @@ mean arrival at the block's registers, and the chip's tree should reach the
 block's clock pins that much earlier than its own registers. The Liberty views
 carry it as a pair of clock-tree-path arcs on each clock pin. Note that each
 clock pin carries a second pair as well, which the timer writes itself from
-the earliest and the latest register (1.103 and 3.658 ns for ``clk_core`` at
-slow in run ``rel3``). Tools differ in which pair they read. In the
-integration trial on the views of run ``pass4-clean``, OpenROAD's timer with
+the earliest and the latest register (1.073 and 3.602 ns for ``clk_core`` at
+slow in run ``rel4``). Tools differ in which pair they read. In the
+integration trial on the views of runs ``pass4-clean`` and ``rel4``, OpenROAD's timer with
 ideal clocks took the tree out by the second pair, which put input hold at
 fast up to 0.7 ns below sign-off. The chip should therefore time
 the block with propagated clocks and a tree balanced to the mean latency in
@@ -93,15 +92,15 @@ Every output comes straight from a register. The block was signed off with an
 
 ==================================== ============ ============ =========================
 ports                                input delay  output delay setup slack left (slow),
-                                                               run ``rel3``
+                                                               run ``rel4``
 ==================================== ============ ============ =========================
-``smp_*`` on ``clk_sample``          13.0 ns                   +17.39 ns
-``cmd_valid``, ``cmd_data``          4.3 ns                    +0.88 ns
-``cmd_ready``                                     4.3 ns       +2.19 ns
-``rpt_ready``                        3.5 ns                    +1.15 ns
-``rpt_valid``, ``rpt_data``                       3.5 ns       +2.36 ns
-``scan_in`` (shift)                  40% (16 ns)               +20.71 ns
-``scan_out`` (shift)                              40% (16 ns)  +20.95 ns
+``smp_*`` on ``clk_sample``          13.0 ns                   +17.53 ns
+``cmd_valid``, ``cmd_data``          4.3 ns                    +0.59 ns
+``cmd_ready``                                     4.3 ns       +2.42 ns
+``rpt_ready``                        3.5 ns                    +0.65 ns
+``rpt_valid``, ``rpt_data``                       3.5 ns       +2.10 ns
+``scan_in`` (shift)                  40% (16 ns)               +20.81 ns
+``scan_out`` (shift)                              40% (16 ns)  +21.09 ns
 ==================================== ============ ============ =========================
 
 The slack is the worst of each group in the top's sign-off, mode ``func``
@@ -147,12 +146,12 @@ taken out, which a bound set with ``-ignore_clock_latency`` cannot put back.
 ================ ======================== ===================================
 reset            ``func`` (synchronizers) ``shift`` (bypass to the registers)
 ================ ======================== ===================================
-``rst_core_n``   +7.63 ns                 +1.41 ns
-``rst_sample_n`` +7.99 ns                 +3.21 ns
+``rst_core_n``   +7.50 ns                 +0.73 ns
+``rst_sample_n`` +8.19 ns                 +3.59 ns
 ================ ======================== ===================================
 
 These are the worst setup or recovery slacks against the 8.68 ns bound at
-slow in the top's sign-off of run ``rel3``.
+slow in the top's sign-off of run ``rel4``.
 
 Handshakes
 ----------
@@ -176,7 +175,7 @@ block and of each slice, and everything below. The chip joins each strap at
 both of its ends, on TopMetal2 just outside the west and east edges. The
 abstract's TopMetal2 obstruction covers the whole width (see *Keep-outs*), so
 the edge is the only place where a chip router can reach a strap. In the
-abstract of run ``rel3`` each strap is one pin shape over the full width,
+abstract of run ``rel4`` each strap is one pin shape over the full width,
 plus a 2 um shape at each edge.
 
 The straps reach the outline in builds from commit ``49a8bcc`` on. In earlier
@@ -187,16 +186,16 @@ router and must not go to the chip.
 The specification allows 3% static IR drop per rail (36 mV at 1.2 V), split
 2.0% for the slice and 1.0% for the top, so by budget the block takes the
 whole 3% and leaves the chip nothing. The measured drops on ``VDD`` in the
-sign-off of run ``rel3`` are far below the budget: 0.62 mV in a slice and 0.90
-mV in the top, 1.52 mV (0.13%) added together by the project's own IR sum
+sign-off of run ``rel4`` are far below the budget: 0.62 mV in a slice and 0.78
+mV in the top, 1.40 mV (0.12%) added together by the project's own IR sum
 (``make check-ir-sum``), which takes each level's worst rail for both rails
-(``VSS`` alone: 0.35 and 0.80 mV). Each level
+(``VSS`` alone: 0.35 and 0.79 mV). Each level
 was analysed with ideal supplies along all of its supply pins, which for the
 top means every TopMetal2 strap held at the supply over its whole length. If
-the chip accepts the measured figure, it has 2.87% (34.5 mV) for its own grid
+the chip accepts the measured figure, it has 2.88% (34.6 mV) for its own grid
 up to the straps, including the drop along each strap from the point where the
 chip feeds it. The sign-off power figure of the block over the bench workload
-in run ``rel3`` is 192.5 mW, of which 155.0 mW is counted on its macros,
+in run ``rel4`` is 192.4 mW, of which 155.0 mW is counted on its macros,
 mostly the four slices at 38.7 mW each.
 
 Keep-outs
@@ -212,7 +211,7 @@ core is inset from the outline by 20.16 um on the west and east, 18.9 um on
 the south and 20.52 um on the north, and the margin holds only pin wires and
 the ends of the straps. The block asks for no placement halo from the chip
 beyond room to reach the pins and the strap ends on their layers. These
-figures are from the abstract of run ``rel3``.
+figures are from the abstract of run ``rel4``.
 
 Antennas
 --------
@@ -224,7 +223,7 @@ the block a driver often joins its pin only through a metal above the pin's
 layer, and a checker would credit its diffusion to the pin's layer and pass a
 long wire there without a diode. The chip should therefore treat a net driven
 by one of the block's outputs as having no diode at the block's end. The
-abstract of run ``rel3`` gives gate area on all 128 inputs and no diffusion
+abstract of run ``rel4`` gives gate area on all 128 inputs and no diffusion
 area. Abstracts built before commit ``de61b8b``, such as that of run
 ``pass4-clean``, still give their outputs a diffusion area.
 
@@ -237,23 +236,23 @@ cumulative ratio behind the pin on a layer where no diode of the block joins.
 
 ================ ========================= =============================
 inputs           largest own ratio,        pin and layer
-                 run ``rel3``
+                 run ``rel4``
 ================ ========================= =============================
-``smp_valid``    95.44                     ``smp_valid[1]``, Metal3
-``smp_i``        94.78                     ``smp_i[8]``, Metal3
-``smp_q``        71.74                     ``smp_q[23]``, Metal5
-``cmd_data``     69.03                     ``cmd_data[27]``, Metal5
-``rst_sample_n`` 54.42                     Metal3
-``rpt_ready``    52.96                     Metal3
-``scan_in``      43.34                     ``scan_in[16]``, Metal2
-``rst_core_n``   39.78                     Metal3
-``cmd_valid``    26.41                     Metal5
-``test_mode``    6.52                      Metal3
-``scan_en``      0.00
+``smp_q``        95.06                     ``smp_q[10]``, Metal5
+``smp_i``        90.91                     ``smp_i[16]``, Metal5
+``cmd_data``     84.97                     ``cmd_data[11]``, Metal3
+``rst_sample_n`` 78.87                     Metal3
+``smp_valid``    72.44                     ``smp_valid[1]``, Metal3
+``rst_core_n``   67.62                     Metal3
+``scan_in``      53.20                     ``scan_in[1]``, Metal5
+``test_mode``    25.69                     Metal2
+``scan_en``      21.20                     Metal3
+``rpt_ready``    0.68                      Metal2
+``cmd_valid``    0.00
 ================ ========================= =============================
 
-The check leaves out the two clock pins. In run ``rel3`` no input is over
-100, so the chip keeps a cumulative ratio of at least 104 at every input. The
+The check leaves out the two clock pins. In run ``rel4`` no input is over
+100 (run ``rel3``: at most 95.44), so the chip keeps a cumulative ratio of at least 104 at every input. The
 top's ECO repairs antennas to half the rule's cumulative ratios since commit
 ``8751f86``; in run ``rel1``, before it, the largest was 196.19 at
 ``smp_q[18]`` and 39 of the 126 inputs were over 100. A chip whose own wire
@@ -283,9 +282,9 @@ chains      clock          owner      flops per chain
 19          ``clk_sample`` top        68
 =========== ============== ========== ==================
 
-The chain lengths are those of run ``rel3`` (the same as in run ``rel1``). The longest chain has 1,886
+The chain lengths are those of run ``rel4`` (the same as in runs ``rel1`` and ``rel3``). The longest chain has 1,886
 flops, so one load takes 75.4 us at 25 MHz. No chain mixes the two clocks, and
-the scan shift simulation of run ``rel3`` shifted all 20. ``test_mode`` high
+the scan shift simulation of run ``rel4`` shifted all 20. ``test_mode`` high
 forces every clock gate open and passes the reset pins straight to the
 registers, past the synchronizers, which are not on a chain. ``scan_en`` high
 selects shift.
@@ -350,21 +349,21 @@ that each corner keeps its own clock-to-output. All three are written on the
 nominal extraction. The SPEF is that extraction, and its nets total
 488.4 pF in run ``rel1``. Sign-off extracts again at each corner and puts the
 top's wire capacitance at 547.0, 488.4 and 429.8 pF at slow, typical and fast
-in the same run (517.1, 461.7 and 406.3 pF in run ``rel3``). A chip that times the block with this SPEF should therefore
+in the same run (557.6, 497.9 and 438.1 pF in run ``rel4``). A chip that times the block with this SPEF should therefore
 scale the top's wire capacitance by 1.12 at slow and by 0.88 at fast.
 
 The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the
 final database with all three corners loaded and writes what the timer
 resolved. Each port budget is given against the clock pin of one register
-near the mean clock arrival (``-reference_pin``), in run ``rel3``
-``u_decoder/queue_context[171]`` for ``clk_core`` and ``sample_q[26]`` for
+near the mean clock arrival (``-reference_pin``), in run ``rel4``
+``u_dll/point_q[2][10]`` for ``clk_core`` and ``sample_q[7]`` for
 ``clk_sample``. The files hold the mode's case
 analysis on ``scan_en`` and ``test_mode``, the 5% OCV derates, the
 ``sg13g2_buf_2`` drivers and the 10 fF loads. Read back in ``sta`` on the
 hand-off netlist, SPEF and slow Liberty of run ``pass4-clean``, they gave the
 same worst slack in each mode as the committed constraints (run record
 *Integration trial of the top's views*). This read-back is not part of
-``make signoff`` and was not repeated on the views of run ``rel3``. They describe the block on its own,
+``make signoff`` and was not repeated on the views of run ``rel4``. They describe the block on its own,
 so the chip's constraints should take the budgets from the table in *Clocks
 and port budgets* instead.

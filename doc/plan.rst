@@ -730,7 +730,7 @@ Cell counts
 -----------
 
 The table below is generated from the final databases of run
-``rel1`` by ``scripts/cell_table.py`` (``make cell-table``), and the
+``rel4`` by ``scripts/cell_table.py`` (``make cell-table``), and the
 plan includes its output unchanged. A cell belongs to the unit whose name
 heads its instance path. Buffers and delay cells that the flow or the ECO
 inserted are taken out of the units and counted by the cause that their name
@@ -738,7 +738,7 @@ prefix records:
 
 - clock tree: ``clkbuf``, ``clkload``, ``delaybuf``, the SRAM clock hookup
   (``macro_clock``) and the ECO's ``eco_clkbuf``. The clock-tree row includes
-  the tree builder's dummy loads, which are inverters (378 in the slice, 10
+  the tree builder's dummy loads, which are inverters (378 in the slice, 13
   at the top).
 - hold: ``hold``, from the hold repair after the clock tree, after global
   routing and in the ECO.
@@ -752,17 +752,17 @@ prefix records:
   placement keeps. The tool does not name the cause of each buffer. In the
   slice it found 31 slew, 300 fanout and 1 capacitance violations and 19 long
   wires and inserted 3,282 buffers in 338 nets. At the top it found 257, 317,
-  175 and 225 and inserted 3,431 buffers in 654 nets.
+  202 and 225 and inserted 3,436 buffers in 658 nets.
 - setup repair: ``rebuffer``, ``split`` and ``gain``. In this run setup
-  repair inserted no buffer in the slice and 4 at the top. Otherwise it only
+  repair inserted no buffer in the slice and 5 at the top. Otherwise it only
   resized cells.
 - port buffers: ``input`` and ``output``.
 
 The third table below follows each design-repair buffer up its buffer chain to the
-port or register that drives the net. In the slice, 1,885 of the 4,027 carry
+port or register that drives the net. In the slice, 1,885 of the 4,029 carry
 ``scan_en`` to the 5,519 scan flops and 900 carry the two resets, which every
 flop takes. Most of the rest sit on the broadcasts from the slice control and
-the correlator groups to the array. The same two nets take 1,665 of 4,573 at
+the correlator groups to the array. The same two nets take 1,641 of 4,588 at
 the top.
 
 .. include:: cell_counts.rst
@@ -770,7 +770,7 @@ the top.
 The unit rows and the inserted-buffer row add up to the standard-cell row.
 ``scripts/count_cells.py``, which the flow runs after each stage, counts only
 ``buf`` and ``dlygate`` cells as buffers, so its figure without buffers
-(23,747 for the slice, 21,812 for the top) keeps the 378 and 10 dummy-load
+(23,747 for the slice, 21,815 for the top) keeps the 378 and 13 dummy-load
 inverters that the table above moves to the clock tree.
 
 The slice's logic (23,369 cells without the inserted ones) is above the

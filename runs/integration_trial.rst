@@ -235,3 +235,39 @@ kit's OpenRCX rules hold a single model. The SPEF is named nominal, and the
 Liberty of every corner was written on that extraction, while the sign-off
 figures above come from sign-off's own extraction at each corner. The
 trial's own figures are no sign-off result.
+
+The trial on run ``rel4``'s views
+---------------------------------
+
+``make integration-trial NUM_CORES=4`` ran again in run ``rel4``'s clone
+after its ``make signoff`` had ended (*Release runs*, ``rel4``), on that
+run's views and against that run's top sign-off (``TRIAL_SIGNOFF`` left at
+``build/signoff/mps_top/timing``). All six sessions ran, and both supply pins
+were joined. Balanced clocking against sign-off, mode ``func``, the worst slack
+of each group in ns (the column *balanced - sign-off* covers the ports that
+the sign-off report lists):
+
+================= ======== ======== ======== ===================
+group, check      balanced sign-off listed   balanced - sign-off
+================= ======== ======== ======== ===================
+``smp_*`` setup   17.997   17.530   68       +0.40 to +0.47
+``smp_*`` hold    0.857    0.501    68       +0.31 to +0.36
+``cmd_valid`` su  1.320    0.588    1        +0.73
+``cmd_data`` hold 0.798    0.437    9        +0.26 to +0.36
+``cmd_ready`` su  2.570    2.421    1        +0.15
+``rpt_ready`` su  1.499    0.651    1        +0.85
+``rpt_ready`` ho  2.081    2.473    1        -0.39
+``rpt_*`` out su  2.430    2.103    65       +0.06 to +0.33
+``rpt_*`` out ho  0.643    0.627    65       -0.04 to +0.04
+``scan_in`` su    2.980    2.447    20       +0.37 to +0.58
+``scan_out`` su   2.474    2.295    20       +0.04 to +0.19
+================= ======== ======== ======== ===================
+
+(slow corner; *su* setup, *ho* hold.) At fast, hold comes out +0.03 to
++0.23 ns above sign-off on every listed group, and setup -0.07 to +0.19 ns.
+The resets differ as described above (-2.7 ns in ``func`` at slow). The
+differences are those of run ``pass4-clean`` but one: ``rpt_ready``'s hold at
+slow is now 0.39 ns below sign-off (+0.18 above it in ``pass4-clean``). Its
+cause was not traced; hold at slow is not the corner that limits hold, and at
+fast ``rpt_ready``'s hold is +0.11 ns above sign-off. The trial's figures are
+no sign-off result.

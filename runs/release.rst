@@ -1,5 +1,5 @@
-Release runs (rel1, rel2, rel3)
-===============================
+Release runs (rel1, rel2, rel3, rel4)
+=====================================
 
 Run ``rel1``
 ------------
@@ -349,3 +349,106 @@ the extra rules, its layout is a new one whose figures were not recorded,
 and the top's setup slack at sign-off fell to +0.279 ns (hold +0.056 ns),
 another step in the spread between builds that stays open. The next
 ``make signoff`` from a fresh clone records this layout's figures.
+
+Run ``rel4``: release 1.0
+-------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``d601215`` with an empty ``build/``, one call from 03:41 to 07:23
+UTC on 2026-12-25 (13,326 s), not stopped or repeated. Commit ``d601215``
+holds the flow of commit ``9aef476`` (the top routes signals up to
+TopMetal1 only) and run ``rel3``'s records. ``signoff run --release`` ran on
+the slice once the slice's recording run had ended (3 cores, 04:59 to 05:17,
+beside the top's flow) and on the top once the top's recording run had ended
+(8 cores, 07:05 to 07:21, beside the project's own checks). Each release run
+compared against the record that its level's recording run had just written
+into the clone's ``runs/signoff.csv``, which is the file committed with this
+record. Beside the run, two top-only experiments ran on a copy of another
+build (*ECO parasitics at sign-off's corners*, at most 8 threads) and
+read-only scripts on finished databases (the path trace, the top's inner
+antenna ratios, layout pictures), and no DRC ran beside the top's. After
+``make signoff`` had ended, ``make integration-trial`` ran in the same clone
+(*Integration trial of the top's views*).
+
+Results
+~~~~~~~
+
+``make signoff`` ended with exit 0. Every step passed:
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF PASS: setup +0.384 ns, hold +0.023 ns,
+                            LVS clean, 38.7 mW
+slice ``--release``         SIGNOFF PASS (``rtl``, ``drc``, ``record`` pass)
+top ``signoff run``         SIGNOFF PASS: setup +0.279 ns, hold +0.056 ns,
+                            DRC with the extra rules, LVS clean, 192.4 mW
+top ``--release``           SIGNOFF PASS (``rtl``, ``drc``, ``lvs``,
+                            ``record`` pass)
+flat timing                 pass: setup +0.279 ns (func, slow), hold +0.015 ns
+                            (func, fast)
+utilization                 pass: 56.5%
+channels                    pass: 19.68 to 20.16 um
+IR sum                      pass: 1.40 mV, 0.12%
+scan shift                  pass: slice 4 chains, top 20
+four-state reset            pass at both levels and on the slice netlist
+memory check                pass
+read latency                pass: 4 cycles in all 9 figures
+strict antenna, slice       pass: no item
+strict antenna, top         pass: no item
+slice inner antenna ratio   pass: 96.16 at most (``ctl_track``), limit 100
+self-tests                  each check refused its bad input
+=========================== ====================================================
+
+From the reports::
+
+    (slice)  PASS  lvs          11 of 11 items passed, 582 s
+    (slice)  PASS  drc          3 of 3 items passed, 1979 s
+    (slice)  SIGNOFF PASS mps_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    (slice --release)  PASS  record       17 of 17 items passed, 0 s
+    (slice --release)  SIGNOFF PASS mps_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    (top)    PASS  lvs          13 of 13 items passed, 1090 s
+    (top)    PASS  drc          3 of 3 items passed, 6621 s
+    (top)    SIGNOFF PASS mps_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    (top --release)  PASS  drc          3 of 3 items passed, 927 s
+    (top --release)  PASS  record       18 of 18 items passed, 0 s
+    (top --release)  SIGNOFF PASS mps_top: 31 passed; not applicable: frozen, rebuilt, faults
+    (top, strict)    antenna: 0 items, worst readable ratio 0.0, 0 over 220 or unread
+    (slice, strict)  antenna: 0 items, worst readable ratio 0.0, 0 over 220 or unread
+
+The top's recording run's DRC ran the kit's deck with its extra rules (6,621
+s, no marker in any part); the release run's DRC left the extra rules out, as
+it does for a layout of over 10,000 cells.
+
+**Repeatability.** The build repeats the earlier ones exactly where their
+inputs are the same. The slice's final netlist is byte for byte run
+``rel3``'s, all 30,253 instances sit where they sat in ``rel3`` after global
+routing, and the slice's figures are ``rel3``'s. The top's final netlist is
+byte for byte that of the top flow on commit ``9aef476`` (*Top flow on commit
+9aef476*), and its sign-off figures are the ones that that run's release
+check read (setup +0.279 ns, wire length 2.7158e+06 um), so this time
+``record`` passed.
+
+**Top setup.** +0.279 ns at sign-off, against the ECO's own +0.75 ns. The ten
+worst paths and the cause of the gap (sign-off's slow corner reads the
+extraction rules' capacitance times 1.12, the ECO read it nominal) are in
+*ECO parasitics at sign-off's corners*, with a fix that is not part of this
+release: it lifts the same top to +0.734 ns in a timing-only run.
+
+**Flat timing.** The worst hold path across a slice edge is
+``u_slice1/u_dump/res_bin[0]`` to the top's ``res_bin[32]``, +0.015 ns at
+fast; the worst setup figure, +0.279 ns, is the top's own path.
+
+**Clock slew.** The ECO ended with 0.162 ns at ``u_slice0/clk_core``, 3
+slice clock pins over its aim of 0.15 ns. Sign-off's clock check reads the
+top's register clock pins (worst 54.3 ps) and its Liberty limit check
+passed.
+
+.. image:: pictures/rel4_top_overview.png
+   :width: 640
+
+.. image:: pictures/rel4_slice_final.png
+   :width: 300
+
+Run ``rel4``'s routed top (slices green with their SRAMs grey, the strip
+blue) and its slice (``scripts/layout_picture.py``).

@@ -27,3 +27,5 @@ rel3,2026-12-25,mps_top,GDS and sign-off (ECO); one TM2.bR DRC item,+0.518,0,+0.
 rel3b,2026-12-25,mps_top,top flow only on 9aef476 + release run (record fails),+0.279,0,+0.056,0,0 (release deck),not counted,477010,release.rst
 eco1,2026-12-25,mps_top,final stage again on rel3b's route (ECO slow cap 1.12) + timing sign-off only,+0.674,0,+0.042,0,not run,not counted,not counted,eco_corners.rst
 eco2,2026-12-25,mps_top,final stage again on rel3b's route (ECO cap 1.12 / 0.88) + timing sign-off only,+0.734,0,+0.046,0,not run,not counted,not counted,eco_corners.rst
+rel4,2026-12-25,mps_slice,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.384,0,+0.023,0,0,23747,651918,release.rst
+rel4,2026-12-25,mps_top,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.279,0,+0.056,0,0,21815,477011,release.rst

@@ -16,17 +16,17 @@ mps_slice,timed_endpoints,33662
 mps_slice,wire_length_um,1.6074e+06
 mps_top,bench_search_cycles,4096
 mps_top,bench_search_passes,8
-mps_top,cell_area_um2,477737
+mps_top,cell_area_um2,477011
 mps_top,core_area_um2,8.94703e+06
 mps_top,die_area_um2,9.20102e+06
 mps_top,excepted_endpoints,5170
 mps_top,exceptions,6
-mps_top,hold_slack_ns,0.045222
+mps_top,hold_slack_ns,0.05649
 mps_top,max_delays_ns,8.68
 mps_top,period_ns,8.68
-mps_top,power_mw,192.527
+mps_top,power_mw,192.435
 mps_top,search_cycles_per_pass,512
-mps_top,setup_slack_ns,0.517776
+mps_top,setup_slack_ns,0.279265
 mps_top,synth_cells,22009
 mps_top,timed_endpoints,20804
-mps_top,wire_length_um,2.49475e+06
+mps_top,wire_length_um,2.71577e+06
