@@ -8,6 +8,17 @@
 # cycle phase as the registers it talks to, or slightly ahead of them where
 # those registers sit behind a clock gate.
 
+# Instances by name. Tcl sorts odb handles by their text, which holds the
+# object's address, so an order taken from them changes from one run to the
+# next wherever the heap does.
+proc macro_clock_by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Registers on the far side of a macro port's data pins, through buffers
 proc macro_clock_registers {inst port} {
   set found {}
@@ -49,7 +60,7 @@ proc macro_clock_registers {inst port} {
     set frontier $next
   }
   if {[llength $found] > 0} {
-    return [lsort -unique $found]
+    return [macro_clock_by_name $found]
   }
 
   # Write-only port: registers that drive it
@@ -71,7 +82,7 @@ proc macro_clock_registers {inst port} {
       set net [[$driver findITerm A] getNet]
     }
   }
-  return [lsort -unique $found]
+  return [macro_clock_by_name $found]
 }
 
 # Before the tree: take the SRAM clock pins off their nets
@@ -138,7 +149,8 @@ proc macro_clock_attach {max_fanout} {
       if {[[$register findITerm CLK] getNet] eq "NULL"} continue
       dict incr counts [[macro_clock_free_net $register] getName]
     }
-    set choices [lsort -stride 2 -index 1 -integer -decreasing $counts]
+    # Most registers first, and the net's name between equals
+    set choices [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]]
     set block [ord::get_db_block]
 
     # A buffer of the leaf's own type beside the leaf's driver, so that the
