@@ -61,7 +61,7 @@ SETTINGS_floorplan = DIE_AREA CORE_AREA ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES F
 SETTINGS_place = PLACE_DENSITY PLACE_PINS_ARGS PRE_IO_PLACEMENT_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL SCAN_CHAINS POST_DETAIL_PLACE_TCL IO_PLACER_H IO_PLACER_V GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT DONT_BUFFER_PORTS SLEW_MARGIN CAP_MARGIN \
   TNS_END_PERCENT SETUP_SLACK_MARGIN
-SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES
+SETTINGS_abstract = CORNERS TYP_LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES ECO_SLOW_CAP_FACTOR ECO_FAST_CAP_FACTOR
 
 INPUTS_mps_slice.synth = $(SLICE_FILES) designs/mps_slice.json constraints/mps_slice.sdc $(KIT)
 INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/mps_slice.sdc \
@@ -69,8 +69,7 @@ INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/m
 INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULTS,mps_slice)/2_floorplan.sdc flow/mps_slice/setup.tcl flow/mps_slice/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
-  scripts/abstract_antenna.py \
-  $(wildcard $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).spef)
+  flow/common/corner_spef.tcl flow/common/eco_spef.tcl scripts/abstract_antenna.py
 INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
   flow/mps_top/synth_canonicalize.tcl
 INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc $(call RESULTS,mps_slice)/mps_slice.lef \
@@ -170,13 +169,35 @@ final-slice: $(STAMPS)/mps_slice.final.done
 # that the top can be tried out.
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_STAMP = $(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts,final)
+
+# Views of a level: $(1) the level, $(2) the stage, $(3) its modes, $(4) more
+# settings for a sign-off mode's sessions. The routed stage first gets its
+# SPEF at each corner (flow/common/corner_spef.tcl). The flow mode's views are
+# named LEVEL_CORNER.lib and a sign-off mode's LEVEL_MODE_CORNER.lib; the
+# abstract is written once, with the first mode's slow view. The three corners
+# of a mode run side by side.
+define level_abstract
+	$(if $(filter 6_final,$(2)),$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/corner_spef.tcl \
+	  RUN_LOG_NAME_STEM=corner_spef ABSTRACT_STAGE=$(2))
+	first=$(firstword $(3)); for mode in $(3); do \
+	  pids=""; \
+	  for corner in slow typ fast; do \
+	    name=$(1)_$$corner.lib; extra=""; \
+	    if [ $$mode != flow ]; then name=$(1)_$${mode}_$$corner.lib; extra="$(4)"; fi; \
+	    $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
+	      CORNERS=$$corner VIEW_MODE=$$mode ABSTRACT_STAGE=$(2) VIEW_FILE=$(CURDIR)/$(call RESULTS,$(1))/$$name \
+	      VIEW_LEF=$$([ $$mode = $$first ] && [ $$corner = slow ] && echo 1 || echo 0) $$extra \
+	      >/dev/null 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || { echo "abstract $$mode failed: see $(BUILD)/logs/ihp-sg13g2/$(1)/base/abstract_$${mode}_*.log"; exit 1; }; done; \
+	  grep -h "^Clock-tree-path arcs on\|^Block latency" $(BUILD)/logs/ihp-sg13g2/$(1)/base/abstract_$${mode}_*.log; \
+	done
+	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,$(1))/$(2).odb $(call RESULTS,$(1))/$(1).lef
+endef
+
 $(STAMPS)/mps_slice.abstract.hash: $(STAMPS)/mps_slice.$(SLICE_VIEW_STAMP).done
 $(STAMPS)/mps_slice.abstract.done: $(STAMPS)/mps_slice.abstract.hash
-	for corner in slow typ fast; do \
-	  $(call ORFS,mps_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) || exit 1; \
-	done
-	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb $(call RESULTS,mps_slice)/mps_slice.lef
+	$(call level_abstract,mps_slice,$(SLICE_VIEW_STAGE),flow func shift)
 	touch $@
 abstract-slice: $(STAMPS)/mps_slice.abstract.done
 
@@ -277,13 +298,9 @@ check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
 HANDOFF := build/handoff
 $(STAMPS)/mps_top.abstract.hash: $(STAMPS)/mps_top.final.done
 INPUTS_mps_top.abstract = $(call RESULTS,mps_top)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl \
-  scripts/abstract_antenna.py
+  flow/common/corner_spef.tcl flow/common/eco_spef.tcl scripts/abstract_antenna.py $(STAMPS)/mps_slice.abstract.hash
 $(STAMPS)/mps_top.abstract.done: $(STAMPS)/mps_top.abstract.hash
-	for corner in slow typ fast; do \
-	  $(call ORFS,mps_top) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    CORNERS=$$corner ABSTRACT_STAGE=6_final || exit 1; \
-	done
-	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,mps_top)/6_final.odb $(call RESULTS,mps_top)/mps_top.lef
+	$(call level_abstract,mps_top,6_final,func shift,SLICE_VIEW_MODE=$$mode VIEW_CALIBRATE=1)
 	touch $@
 
 # The sign-off modes of a level, as MODE=SDC,SDC words from its configuration
@@ -293,16 +310,24 @@ signoff_modes = $(shell python3 -c 'import sys, tomllib; \
   print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in modes))' signoff/$(1).toml)
 
 # The top's final GDS already holds the slices and every SRAM, merged in by
-# its own final stage. The kit's OpenRCX rules have a single model, so the
-# flow's extraction of the final database is the only parasitics corner there
-# is, and it goes out named as the nominal one. Each mode's SDC is written by
+# its own final stage. The SPEF goes out at each sign-off corner, and the
+# Liberty for each sign-off mode at each corner. Each mode's SDC is written by
 # flow/common/mode_sdc.tcl in a session of its own.
+VIEW_CORNERS = slow typ fast
+# The top's views carry its OCV in a late (max) and an early (min) copy
+# (flow/common/view_calibrate.tcl); the slice's are for the top's sessions,
+# which derate them as cells
+VIEW_COPIES_mps_top = _max _min
+VIEW_COPIES_mps_slice = $(empty)
 define level_views
+	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(call RESULTS,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call RESULTS,$(1))/$(1).lef $(addprefix $(call RESULTS,$(1))/$(1)_,slow.lib typ.lib fast.lib) $(HANDOFF)/$(1)/
+	cp $(call RESULTS,$(1))/$(1).lef $(HANDOFF)/$(1)/
+	cp $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(foreach copy,$(VIEW_COPIES_$(1)),\
+	  $(call RESULTS,$(1))/$(1)_$(mode)_$(corner)$(copy).lib))) $(HANDOFF)/$(1)/
 	cp $(call RESULTS,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(call RESULTS,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1)_nominal.spef
+	for corner in $(VIEW_CORNERS); do cp $(call RESULTS,$(1))/6_final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
 	for entry in $(call signoff_modes,$(1)); do \
 	  mode=$${entry%%=*}; \
 	  log=$(BUILD)/logs/ihp-sg13g2/$(1)/base/views_sdc_$$mode.log; \
@@ -338,7 +363,7 @@ integration-trial: views
 	      TRIAL_SIGNOFF=$(TRIAL_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
 	      openroad -exit -no_init -no_splash -threads 2 scripts/integration_trial.tcl >$(TRIAL)/trial_$${mode}_$$corner.log 2>&1 || \
 	      { tail -5 $(TRIAL)/trial_$${mode}_$$corner.log; exit 1; }; \
-	    echo "== $$mode $$corner"; sed -n '/^u_top\/V/p; /^balanced/p; /^group/,/^per port/p' $(TRIAL)/trial_$${mode}_$$corner.log; \
+	    echo "== $$mode $$corner"; sed -n '/^u_top\/V/p; /^balanced/p; /^group/,/^views above/p' $(TRIAL)/trial_$${mode}_$$corner.log; \
 	  done; \
 	done
 
@@ -385,6 +410,16 @@ signoff: views-mps_slice
 	  echo "$${job#*:}: $$(tail -1 $(REPORTS)/$${job#*:}.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# SHA-1 of every stage database and view of both levels, and of the tools;
+# make stage-digits DIGITS_COMPARE=runs/digits/RUN.txt compares a build with a
+# recorded one, stage by stage
+.PHONY: stage-digits
+DIGITS_COMPARE ?=
+stage-digits:
+	python3 scripts/stage_digits.py $(BUILD)/results/ihp-sg13g2 > $(REPORTS)/stage_digits.txt
+	cat $(REPORTS)/stage_digits.txt
+	$(if $(DIGITS_COMPARE),python3 scripts/stage_digits.py $(BUILD)/results/ihp-sg13g2 --compare $(DIGITS_COMPARE))
 
 ci:
 	.ci/run

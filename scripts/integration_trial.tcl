@@ -13,7 +13,8 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $top_lef
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-read_liberty $views/mps_top_$corner.lib
+read_liberty -max $views/mps_top_${mode}_${corner}_max.lib
+read_liberty -min $views/mps_top_${mode}_${corner}_min.lib
 
 # Chip netlist from the abstract's pins, each chip port wired straight to the
 # top's pin of the same name
@@ -153,17 +154,20 @@ proc port_slack {port side} {
 set ports [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]]
 set ports [lsearch -all -inline -not -regexp $ports {^clk_}]
 
-# The top's mean insertion delay at this corner, from the first
-# clock-tree-path arc of each clock pin (the one that the flow adds)
-set stream [open $views/mps_top_$corner.lib]
+# The top's mean insertion delay at this corner, from the one pair of
+# clock-tree-path arcs on each clock pin
+set stream [open $views/mps_top_${mode}_${corner}_max.lib]
 set liberty [read $stream]
 close $stream
 set insertion {}
 set pattern {max_clock_tree_path;\s*cell_rise\(scalar\) \{ values\("([0-9.]+)"\)}
 foreach clock {clk_core clk_sample} {
   set at [string first "pin(\"$clock\")" $liberty]
-  if {$at < 0 || ![regexp -start $at $pattern $liberty -> latency]} {
-    error "no clock-tree-path arc on $clock in mps_top_$corner.lib"
+  set next [string first "pin(" $liberty [expr {$at + 1}]]
+  set group [string range $liberty $at [expr {$next < 0 ? "end" : $next - 1}]]
+  set pairs [llength [regexp -all -inline {max_clock_tree_path} $group]]
+  if {$at < 0 || $pairs != 1 || ![regexp $pattern $group -> latency]} {
+    error "$clock in mps_top_${mode}_${corner}_max.lib has $pairs max clock-tree-path arcs, not one"
   }
   dict set insertion $clock $latency
   puts [format "mean insertion delay %s %s: %.3f ns" $corner $clock $latency]
@@ -247,6 +251,8 @@ foreach port $ports {
 close $stream
 
 # Per port group: worst slacks and the spread of the difference
+set ::optimism_bar 0.02
+set ::optimistic {}
 set layout "%-12s %-5s %5s %10s %9s %9s %9s %21s"
 puts [format $layout group check ports {*}$clockings signoff "balanced-signoff"]
 set groups {}
@@ -282,10 +288,20 @@ dict for {group members} $groups {
     }
     set spread "-"
     if {[llength $differences]} {
-      set spread [format "%+.3f..%+.3f (%d)" [tcl::mathfunc::min {*}$differences] \
-        [tcl::mathfunc::max {*}$differences] [llength $differences]]
+      set highest [tcl::mathfunc::max {*}$differences]
+      set spread [format "%+.3f..%+.3f (%d)" [tcl::mathfunc::min {*}$differences] $highest [llength $differences]]
+      if {$highest > $::optimism_bar} {
+        lappend ::optimistic [format "%s %s %+.3f" $group $check $highest]
+      }
     }
     puts [format $layout $group $check [llength $members] {*}$cells $spread]
   }
 }
 puts "per port: $table"
+
+# A view may read no more than 0.02 ns above sign-off at any port
+if {[llength $::optimistic]} {
+  puts "views above sign-off by more than $::optimism_bar ns: [join $::optimistic {, }]"
+} else {
+  puts "views above sign-off by more than $::optimism_bar ns: none"
+}

@@ -22,9 +22,13 @@ export BLOCK_SDC = $(SDC_FILE)
 SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) $(SLICE)/mps_slice.lef
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/gds/$(sram).gds) $(SLICE)/6_final.gds
-export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_slow_1p08V_125C.lib) $(SLICE)/mps_slice_slow.lib
-export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_typ_1p20V_25C.lib) $(SLICE)/mps_slice_typ.lib
-export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_fast_1p32V_m55C.lib) $(SLICE)/mps_slice_fast.lib
+# The flow reads the slice's flow-mode views, which keep the arcs of both
+# sign-off modes because the flow leaves the test controls free. The top's own
+# views of a sign-off mode read the slice's views of that mode (SLICE_VIEW_MODE).
+SLICE_LIB = $(SLICE)/mps_slice$(if $(SLICE_VIEW_MODE),_$(SLICE_VIEW_MODE))
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_slow_1p08V_125C.lib) $(SLICE_LIB)_slow.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_typ_1p20V_25C.lib) $(SLICE_LIB)_typ.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT)/lib/$(sram)_fast_1p32V_m55C.lib) $(SLICE_LIB)_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
@@ -134,3 +138,9 @@ export ECO_HOLD_MARGIN = 0.05
 # pass4-clean, scripts/antenna_inner.tcl), which the top's checker can't see.
 # Repair at the top to half the rule covers it.
 export ECO_ANTENNA_MARGIN = 50
+
+# The ECO, the corner parasitics of the views (flow/common/corner_spef.tcl)
+# and sign-off read the kit's nominal wire capacitance times 1.12 at the slow
+# corner and times 0.88 at the fast corner
+export ECO_SLOW_CAP_FACTOR = 1.12
+export ECO_FAST_CAP_FACTOR = 0.88
