@@ -312,8 +312,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   lappend cumulative_limits $rule [$rule getCAR]
   $rule setCAR [expr {[$rule getCAR] * (100 - $::env(ECO_ANTENNA_MARGIN)) / 100.0}]
 }
+# repair_antennas returns 1 even when it found nothing to repair, so the
+# rounds run while the checker finds a net
 set round 0
-while {$round < 3 && [repair_antennas]} {
+while {$round < 3 && [check_antennas]} {
+  repair_antennas
   detailed_route {*}$route_args
   incr round
 }
@@ -325,7 +328,8 @@ foreach {rule limit} $cumulative_limits {
 # The last reroute can leave a net over the rule itself (a Metal3 ratio of
 # 377 in run pass5), so the rounds go on at the rule
 set round 0
-while {$round < 3 && [repair_antennas]} {
+while {$round < 3 && [check_antennas]} {
+  repair_antennas
   detailed_route {*}$route_args
   incr round
 }

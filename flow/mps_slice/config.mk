@@ -125,3 +125,9 @@ export ECO_REPEATER_UM = 1000
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0.03
 export ECO_ANTENNA_MARGIN = 0
+
+# The ECO, the corner parasitics of the views (flow/common/corner_spef.tcl)
+# and sign-off read the kit's nominal wire capacitance times 1.12 at the slow
+# corner and times 0.88 at the fast corner
+export ECO_SLOW_CAP_FACTOR = 1.12
+export ECO_FAST_CAP_FACTOR = 0.88
