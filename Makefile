@@ -409,6 +409,7 @@ signoff: views-mps_slice
 	  wait $${job%%:*} || failed="$$failed $${job#*:}"; \
 	  echo "$${job#*:}: $$(tail -1 $(REPORTS)/$${job#*:}.log)"; \
 	done; \
+	$(MAKE) --no-print-directory stage-digits >$(REPORTS)/stage-digits.log 2>&1 || failed="$$failed stage-digits"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # SHA-1 of every stage database and view of both levels, and of the tools;
