@@ -11,8 +11,9 @@ import argparse
 import hashlib
 import os
 import pathlib
+import re
 import shutil
-import subprocess
+import struct
 import sys
 
 LEVELS = ["tools", "mps_slice", "mps_top"]
@@ -48,11 +49,41 @@ STAGES = [
 VIEW_PATTERNS = ["*.lef", "*.lib", "6_final_*.spef"]
 
 
+SOURCE_ATTRIBUTE = re.compile(rb'\(\* src = "[^"]*" \*\)')
+SPEF_DATE = re.compile(rb'^\*DATE "[^"]*"', re.M)
+GDS_DATES = (0x0102, 0x0502)
+
+
 def digest(path):
+    """SHA-1 of a file without what changes from run to run on equal
+    content: Yosys's source attributes, which hold the clone's path, the
+    SPEF's date line, and the GDS's library and structure dates."""
+    data = pathlib.Path(path).read_bytes()
+    name = str(path)
+    if name.endswith(".v"):
+        data = SOURCE_ATTRIBUTE.sub(b"", data)
+    elif name.endswith(".spef"):
+        data = SPEF_DATE.sub(b"*DATE", data, count=1)
+    elif name.endswith(".gds"):
+        return gds_digest(data)
+    return hashlib.sha1(data).hexdigest()
+
+
+def gds_digest(data):
     sha = hashlib.sha1()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            sha.update(block)
+    view = memoryview(data)
+    start = 0
+    at = 0
+    while at + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, at)
+        if length < 4:
+            raise ValueError(f"GDS record of length {length} at byte {at}")
+        if kind in GDS_DATES:
+            sha.update(view[start:at + 4])
+            sha.update(bytes(length - 4))
+            start = at + length
+        at += length
+    sha.update(view[start:])
     return sha.hexdigest()
 
 
@@ -68,10 +99,10 @@ def tool_rows():
         path = pathlib.Path(os.path.realpath(found))
         if pathlib.Path(str(found) + ".bin").exists():
             path = pathlib.Path(os.path.realpath(str(found) + ".bin"))
-        rows.append(("tools", tool, digest(path)))
+        rows.append(("tools", tool, hashlib.sha1(path.read_bytes()).hexdigest()))
     platform = hashlib.sha1()
     for path in sorted(PLATFORM.glob("lib/*.lib")) + sorted(PLATFORM.glob("lef/*.lef")):
-        platform.update(path.name.encode() + digest(path).encode())
+        platform.update(path.name.encode() + hashlib.sha1(path.read_bytes()).digest())
     rows.append(("tools", "platform", platform.hexdigest()))
     return rows
 
