@@ -49,9 +49,11 @@ write_timing_model -scene $corner $view
 # One pair of clock-tree-path arcs on each clock pin
 #
 # The tree builder at the top reads a block's clock latency from these arcs.
-# write_timing_model writes a pair of its own, taken from the tree's extreme
-# sinks; they are replaced by the registers' mean arrival, which is where the
-# block's port budgets count from.
+# write_timing_model writes a pair of its own, taken from the tree's earliest
+# and latest sinks; they are replaced by the registers' mean arrival, which is
+# where the block's port budgets count from. The timer takes an arc without a
+# timing sense as no arc at all, so the tree builder read only the written
+# pair's latest sink while a pair without one stood beside it (run b1).
 set stream [open $view]
 set text [read $stream]
 close $stream
@@ -70,7 +72,7 @@ dict for {name latency} $latencies {
   }
   set arcs ""
   foreach type {max_clock_tree_path min_clock_tree_path} {
-    append arcs [format "\n      timing() \{\n        timing_type : %s;\n        cell_rise(scalar) \{ values(\"%.4f\"); \}\n        cell_fall(scalar) \{ values(\"%.4f\"); \}\n      \}" \
+    append arcs [format "\n      timing() \{\n        timing_sense : positive_unate;\n        timing_type : %s;\n        cell_rise(scalar) \{ values(\"%.4f\"); \}\n        cell_fall(scalar) \{ values(\"%.4f\"); \}\n      \}" \
       $type $latency $latency]
   }
   set end [expr {$at + [string length $pin]}]

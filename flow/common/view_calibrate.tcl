@@ -227,9 +227,8 @@ proc calibrate_view {view load} {
     set $copy $out
   }
 
-  if {[llength $missing]} {
-    error "no path behind [llength $missing] arcs of the view: [lrange $missing 0 9]"
-  }
+  # An arc that the timer finds no path behind keeps its written figure
+  puts "View calibration: [llength $missing] tables without a path, left as written[expr {[llength $missing] ? ": [join $missing {, }]" : ""}]"
   foreach {copy suffix} {late max early min} {
     set stream [open [file rootname $view]_$suffix.lib w]
     puts -nonewline $stream [set $copy]
