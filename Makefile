@@ -69,7 +69,7 @@ INPUTS_mps_slice.floorplan = $(call RESULTS,mps_slice)/1_2_yosys.v constraints/m
 INPUTS_mps_slice.place = $(call RESULTS,mps_slice)/2_floorplan.odb $(call RESULTS,mps_slice)/2_floorplan.sdc flow/mps_slice/setup.tcl flow/mps_slice/pins.tcl \
   flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 INPUTS_mps_slice.abstract = $(call RESULTS,mps_slice)/$(SLICE_VIEW_STAGE).odb constraints/mps_slice.sdc flow/common/abstract.tcl \
-  flow/common/corner_spef.tcl flow/common/eco_spef.tcl scripts/abstract_antenna.py
+  flow/common/corner_spef.tcl flow/common/eco_spef.tcl flow/common/view_calibrate.tcl scripts/abstract_antenna.py
 INPUTS_mps_top.synth = $(TOP_FILES) designs/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
   flow/mps_top/synth_canonicalize.tcl
 INPUTS_mps_top.floorplan = $(call RESULTS,mps_top)/1_2_yosys.v constraints/mps_top.sdc $(call RESULTS,mps_slice)/mps_slice.lef \
@@ -298,7 +298,7 @@ check-scan-selftest: $(KIT) $(STAMPS)/mps_slice.place.done
 HANDOFF := build/handoff
 $(STAMPS)/mps_top.abstract.hash: $(STAMPS)/mps_top.final.done
 INPUTS_mps_top.abstract = $(call RESULTS,mps_top)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl \
-  flow/common/corner_spef.tcl flow/common/eco_spef.tcl scripts/abstract_antenna.py $(STAMPS)/mps_slice.abstract.hash
+  flow/common/corner_spef.tcl flow/common/eco_spef.tcl flow/common/view_calibrate.tcl scripts/abstract_antenna.py $(STAMPS)/mps_slice.abstract.hash
 $(STAMPS)/mps_top.abstract.done: $(STAMPS)/mps_top.abstract.hash
 	$(call level_abstract,mps_top,6_final,func shift,SLICE_VIEW_MODE=$$mode VIEW_CALIBRATE=1)
 	touch $@
@@ -317,15 +317,14 @@ VIEW_CORNERS = slow typ fast
 # The top's views carry its OCV in a late (max) and an early (min) copy
 # (flow/common/view_calibrate.tcl); the slice's are for the top's sessions,
 # which derate them as cells
-VIEW_COPIES_mps_top = _max _min
-VIEW_COPIES_mps_slice = $(empty)
+VIEW_LIBS_mps_top = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),mps_top_$(mode)_$(corner)_max.lib mps_top_$(mode)_$(corner)_min.lib))
+VIEW_LIBS_mps_slice = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),mps_slice_$(mode)_$(corner).lib))
 define level_views
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(call RESULTS,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call RESULTS,$(1))/$(1).lef $(HANDOFF)/$(1)/
-	cp $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(foreach copy,$(VIEW_COPIES_$(1)),\
-	  $(call RESULTS,$(1))/$(1)_$(mode)_$(corner)$(copy).lib))) $(HANDOFF)/$(1)/
+	cp $(addprefix $(call RESULTS,$(1))/,$(VIEW_LIBS_$(1))) $(HANDOFF)/$(1)/
 	cp $(call RESULTS,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
 	for corner in $(VIEW_CORNERS); do cp $(call RESULTS,$(1))/6_final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
 	for entry in $(call signoff_modes,$(1)); do \

@@ -177,7 +177,9 @@ foreach clock {clk_core clk_sample} {
 # see the clock together, and the top's arcs keep its whole tree. Balanced:
 # the chip's registers see the clock when the top's registers do on average,
 # as after a chip tree balanced to them, which is where the top's own budgets
-# count from. Ideal: ideal clocks, for which the timer itself takes the top's
+# count from. That latency gets sign-off's 5% OCV, early and late, because
+# sign-off counts the budgets from one of the top's registers and derates the
+# clock path to it. Ideal: ideal clocks, for which the timer itself takes the top's
 # tree out of its arcs by their clock-tree-path arcs.
 set clockings {propagated balanced ideal}
 set figures {}
@@ -194,7 +196,8 @@ foreach clocking $clockings {
       set latency [expr {$at_pin + [dict get $insertion $clock]}]
       puts [format "balanced %s: %.3f ns at u_top/%s, %.3f ns at its registers" $virtual $at_pin $clock $latency]
     }
-    set_clock_latency -source $latency [get_clocks $virtual]
+    set_clock_latency -source -early [expr {0.95 * $latency}] [get_clocks $virtual]
+    set_clock_latency -source -late [expr {1.05 * $latency}] [get_clocks $virtual]
   }
   foreach port $ports {
     foreach side {max min} {

@@ -86,7 +86,7 @@ close $stream
 # A hand-off view gets the block's OCV and an early and a late copy
 if {[info exists ::env(VIEW_CALIBRATE)] && $::env(VIEW_CALIBRATE)} {
   source [file dirname [info script]]/view_calibrate.tcl
-  calibrate_view $view 0.010
+  calibrate_view $view 0.010 sg13g2_buf_2
 }
 
 if {$::env(VIEW_LEF)} {

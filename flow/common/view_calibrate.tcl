@@ -14,7 +14,10 @@
 #   both: setup and recovery at late data against early clock, hold and
 #   removal at early data against late clock
 #
-# Uncertainty stays out of the arcs, since the chip applies its own.
+# Uncertainty stays out of the arcs, since the chip applies its own. An input
+# arc takes the larger of two figures: with an ideal edge at the pin, and with
+# the input driven as at sign-off less the driver's own delay, which carries
+# the slow edge that a weak driver gives the block's input wires.
 
 proc calibrate_matching_brace {text open} {
   set depth 0
@@ -99,10 +102,17 @@ proc calibrate_figure {port clock kind edge} {
   if {[llength $paths] == 0} {
     return ""
   }
-  set slack [get_property [lindex $paths 0] slack]
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+
+  # The input driver's own delay stays with the chip, which times its driver
+  set driver 0.0
+  if {$kind in {setup hold}} {
+    set driver [get_property [lindex [get_property $path points] 0] arrival]
+  }
   switch $kind {
-    setup { return [expr {$period - $slack}] }
-    hold { return [expr {-$slack}] }
+    setup { return [expr {$period - $slack - $driver}] }
+    hold { return [expr {$driver - $slack}] }
     late { return [expr {$period - $slack}] }
     early { return $slack }
   }
@@ -135,7 +145,7 @@ proc calibrate_arcs {text} {
 set ::calibrate_kinds {setup_rising setup setup_falling setup recovery_rising setup recovery_falling setup
   hold_rising hold hold_falling hold removal_rising hold removal_falling hold rising_edge edge falling_edge edge}
 
-proc calibrate_view {view load} {
+proc calibrate_view {view load driver} {
   set stream [open $view]
   set text [read $stream]
   close $stream
@@ -147,19 +157,32 @@ proc calibrate_view {view load} {
   set inputs [all_inputs -no_clocks]
   set_false_path -from [all_inputs] -to [all_outputs]
   set figures {}
-  foreach clock [lsort -unique [lmap arc [calibrate_arcs $text] { lindex $arc 1 }]] {
-    set_input_delay 0 -clock [get_clocks $clock] $inputs
-    set_output_delay 0 -clock [get_clocks $clock] [all_outputs]
-    foreach arc [calibrate_arcs $text] {
-      lassign $arc name related type
-      if {$related ne $clock || ![dict exists $::calibrate_kinds $type]} continue
-      set kinds [dict get $::calibrate_kinds $type]
-      if {$kinds eq "edge"} {
-        set kinds {late early}
-      }
-      foreach kind $kinds {
-        foreach edge {rise fall} {
-          dict set figures $name $clock $kind $edge [calibrate_figure [get_ports $name] $clock $kind $edge]
+  foreach pass {ideal driven} {
+    if {$pass eq "driven"} {
+      set_driving_cell -lib_cell $driver $inputs
+    }
+    foreach clock [lsort -unique [lmap arc [calibrate_arcs $text] { lindex $arc 1 }]] {
+      set_input_delay 0 -clock [get_clocks $clock] $inputs
+      set_output_delay 0 -clock [get_clocks $clock] [all_outputs]
+      foreach arc [calibrate_arcs $text] {
+        lassign $arc name related type
+        if {$related ne $clock || ![dict exists $::calibrate_kinds $type]} continue
+        set kinds [dict get $::calibrate_kinds $type]
+        if {$kinds eq "edge"} {
+          if {$pass eq "driven"} continue
+          set kinds {late early}
+        }
+        foreach kind $kinds {
+          foreach edge {rise fall} {
+            set figure [calibrate_figure [get_ports $name] $clock $kind $edge]
+            if {[dict exists $figures $name $clock $kind $edge]} {
+              set other [dict get $figures $name $clock $kind $edge]
+              if {$other ne "" && ($figure eq "" || $other > $figure)} {
+                set figure $other
+              }
+            }
+            dict set figures $name $clock $kind $edge $figure
+          }
         }
       }
     }
