@@ -72,16 +72,14 @@ both in shift  40 ns (25 MHz) ``scan_*``
 The two clocks are asynchronous and are never divided. The latency is the
 mean arrival at the block's registers, and the chip's tree should reach the
 block's clock pins that much earlier than its own registers. The Liberty views
-carry it as a pair of clock-tree-path arcs on each clock pin. Note that each
-clock pin carries a second pair as well, which the timer writes itself from
-the earliest and the latest register (1.073 and 3.602 ns for ``clk_core`` at
-slow in run ``rel4``). Tools differ in which pair they read. In the
-integration trial on the views of runs ``pass4-clean`` and ``rel4``, OpenROAD's timer with
-ideal clocks took the tree out by the second pair, which put input hold at
-fast up to 0.7 ns below sign-off. The chip should therefore time
-the block with propagated clocks and a tree balanced to the mean latency in
-the table, as in the integration trial (see the run record *Integration trial
-of the top's views*).
+carry it as one pair of clock-tree-path arcs on each clock pin. Views written
+before commit ``dd3d33b`` carried two pairs: ours without a timing sense,
+which the timer drops, and the timer's own, from the latest register (2.213
+ns for the slice's ``clk_core`` at slow in run ``b1``, against a mean of 2.025
+ns), which is the one the tree builder read. The chip should time the block
+with propagated clocks and a tree balanced to the mean latency in the table,
+as in the integration trial (run record *Integration trial of the top's
+views*).
 
 The port budgets below are the chip's share of each path, counted from that
 mean arrival. Every input goes into a register near its pin (``cmd_valid``
@@ -135,13 +133,12 @@ interface*, Resets and sample epoch, describes.
 
 Each reset pin is bounded by one core period (8.68 ns) to the registers that
 it reaches, with no hold check. In ``func`` these are its synchronizer's, and
-in ``shift`` every register of its domain through the bypass. The chip must
-take their figures from the block's sign-off and time its own reset paths only
-up to the block's pins, because the Liberty arcs of the two resets do not fit
-that bound. They are written in the flow's mode, in which ``test_mode`` is
-free, so they include the bypass around the synchronizers to every register.
-Like every check arc of the model they also have the block's clock latency
-taken out, which a bound set with ``-ignore_clock_latency`` cannot put back.
+in ``shift`` every register of its domain through the bypass. The Liberty
+views of each mode carry the recovery and removal arcs of exactly those
+registers (written as setup and hold arcs by the timer), so the ``func`` view
+has no arc through the bypass. They are arcs against the clock pin with the
+block's latency inside them, not the bound, so the chip should still take the
+bound's figures below from the block's sign-off.
 
 ================ ======================== ===================================
 reset            ``func`` (synchronizers) ``shift`` (bypass to the registers)
@@ -316,27 +313,24 @@ Views
      - only the outline, the pins and one obstruction per layer; inputs carry
        the gate area behind them, outputs no diffusion area, and no pin the
        metal area behind it (see *Antennas*)
-   * - ``mps_top_slow.lib``
-     - chip setup timing (1.08 V, 125 C)
-     - a model of the ports only, with no internal paths, no power and no
-       OCV; the input driver is left out, so the chip times its own driver;
-       written in the flow's mode, with ``scan_en`` and ``test_mode`` free,
-       so the reset arcs do not hold (see *Resets*); two pairs of
-       clock-tree-path arcs on each clock pin (see *Clocks and port budgets*)
-   * - ``mps_top_typ.lib``
-     - typical timing (1.20 V, 25 C)
-     - as the slow view
-   * - ``mps_top_fast.lib``
-     - chip hold timing (1.32 V, -40 C)
-     - as the slow view
+   * - ``mps_top_MODE_CORNER_max.lib``
+     - the chip's late timing (``read_liberty -max``) in mode ``func`` or
+       ``shift``, at ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or
+       ``fast`` (1.32 V, -40 C)
+     - a model of the ports only, with no internal paths and no power; the
+       block's OCV is inside the arcs, so the chip must not derate this cell
+       again; the input driver is left out
+   * - ``mps_top_MODE_CORNER_min.lib``
+     - the chip's early timing (``read_liberty -min``), same modes and corners
+     - as the late view; the two differ in their clock-to-output arcs, the
+       earliest arrival here and the latest in the late view
    * - ``mps_top.v``
      - chip netlist, gate-level simulation
      - no supply pins; each slice is an instance of ``mps_slice``, whose
        netlist is ``build/handoff/mps_slice/mps_slice.v``
-   * - ``mps_top_nominal.spef``
-     - the top's own wires for the chip's timing
-     - one extraction, because the kit's OpenRCX rules hold a single model;
-       the slices' wires are in their own SPEF
+   * - ``mps_top_CORNER.spef``
+     - the top's own wires at each corner
+     - the slices' wires are in their own SPEF
    * - ``mps_top_func.sdc``
      - the block's own constraints in mode ``func``, for reference
      - budgets referred to one register of each clock (see below)
@@ -344,13 +338,30 @@ Views
      - the same in mode ``shift``
      - as the ``func`` view
 
-Each corner's Liberty view is written in an OpenROAD session of its own, so
-that each corner keeps its own clock-to-output. All three are written on the
-nominal extraction. The SPEF is that extraction, and its nets total
-488.4 pF in run ``rel1``. Sign-off extracts again at each corner and puts the
-top's wire capacitance at 547.0, 488.4 and 429.8 pF at slow, typical and fast
-in the same run (557.6, 497.9 and 438.1 pF in run ``rel4``). A chip that times the block with this SPEF should therefore
-scale the top's wire capacitance by 1.12 at slow and by 0.88 at fast.
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
+of its own for its mode and corner, from that mode's constraints with its case
+analysis on ``scan_en`` and ``test_mode``, and on that corner's SPEF. The
+typical SPEF is the kit's extraction, and the slow and fast ones have its wire
+capacitance times 1.12 and 0.88, which is how sign-off reads it
+(``flow/common/corner_spef.tcl``). ``write_timing_model`` leaves out the
+constraints' 5% derates, and its clock-to-output arcs follow the tree's
+earliest register. So each arc is then moved to the block's own figure in the
+same session, derates included, from the clock edge at the block's pin
+(``flow/common/view_calibrate.tcl``): setup and recovery at late data and early
+clock, hold and removal the other way round, and clock to output at the
+latest arrival in the late view and the earliest in the early one. The shape
+of each table over load and input edge is the timer's. Uncertainty stays out
+of the arcs, since the chip applies its own.
+
+How far the views stand from the block's sign-off was tried in an empty chip
+(run record *Integration trial of the top's views*). With the chip's
+registers clocked at the mean latency of the table in *Clocks and port
+budgets*, derated by 5% as sign-off derates it, the views read at most 0.045
+ns above sign-off at slow (``smp_*``), 0.023 ns at typical and 0.072 ns at
+fast (``rpt_ready`` setup), and outputs read 0.1 to 0.5 ns below it. The reset
+arcs are recovery and removal checks, not sign-off's bound, so their figures
+come from the table in *Resets*. These figures are from the views' method on
+run ``b1``'s top (commit ``a41f95b`` on the layout of ``8865a1b``).
 
 The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the

@@ -576,10 +576,32 @@ macro sees the clock together with the registers it talks to. Where those
 registers sit behind a clock gate, the pin goes on the net ahead of the gate,
 because a macro below the gate would lose its clock whenever the gate is off.
 At the top, each slice's timing view gives the slice's own clock latency (the
-mean arrival at its registers, 1.60 ns for ``clk_core`` at the slow corner)
-as clock-tree-path arcs on its clock pins, and the tree builder clocks each
-slice pin early by that much, so the slices' registers and the top's port
-registers see the clock together.
+mean arrival at its registers) as one pair of clock-tree-path arcs on each
+clock pin, and the tree builder clocks each slice pin early by that much, so
+the slices' registers and the top's port registers see the clock together.
+Each slice clock pin drives a ``buf_16`` placed beside it, which drives the
+slice's tree. Without it the tree began up to 1 mm inside the slice, and that
+wire (0.168 pF on ``clk_core``) was the top's load at every slice pin.
+
+Timing views. Each level's Liberty is written by ``write_timing_model`` for
+each sign-off mode (``func``, ``shift``) and corner, in a session of its own,
+from that mode's constraints with its case analysis, without input drivers or
+port budgets, and on that corner's parasitics as sign-off reads them (the
+kit's extraction, its wire capacitance times 1.12 at slow and 0.88 at fast).
+The resets therefore keep their recovery and removal arcs, through the
+synchronizers in ``func`` and through the bypass in ``shift``. The slice has a
+third view per corner, written in the flow mode with ``scan_en`` and
+``test_mode`` free. The top's flow reads that one, because it too leaves both
+controls free and must time and repair the shift paths into and out of the
+slices together with the functional ones; a ``func`` view has no arcs on the
+scan pins, and a ``shift`` view none on the functional paths that
+``scan_en`` blocks. Sign-off takes one Liberty per corner for a macro, so the
+top's sign-off reads the same view. The top's own views of a mode read the
+slice's views of that mode. ``write_timing_model`` leaves out the
+constraints' derates, so the slice's views carry no OCV, and every session at
+the top derates their delay arcs as it derates a cell. The top's views, which
+go to the chip, are matched to the top's own timing with OCV instead
+(*REMBANG-MPS integration*, Views).
 
 Sign-off ECO. Each level's final stage ends with a scripted ECO on the routed
 database, with parasitics extracted from its wires, because the flow's own
@@ -705,13 +727,12 @@ Removal is checked on the same slice paths in both modes (+0.59 ns for
 on its reset ports, because they carry ``set_false_path -hold`` in every mode
 with the reason given in its SDC.
 
-The slice's timing views are written in the flow mode, so we checked that the
-multicycle does not leak into them. Their arcs on ``rst_core_n`` (setup 2.77
-ns), ``scan_en`` (3.37 ns) and ``test_mode`` (3.37 ns) against ``clk_core`` at
-the slow corner are the single-cycle requirements of the worst register
-behind each pin. A four-cycle arc would be about 26 ns smaller and negative.
-The top times its synchronized resets into the slice pins against these arcs
-in both modes.
+The timing views are written without the port budgets, and the flow mode's
+multicycles on the test controls and resets sit with them, so no view carries
+a multicycle. The slice's flow view, which the top's flow and sign-off read,
+gives ``rst_core_n``, ``scan_en`` and ``test_mode`` the single-cycle
+requirement of the worst register behind each pin, and the top times its
+synchronized resets into the slice pins against these arcs in both modes.
 
 One group of paths is not covered by any sign-off mode: a change of
 ``scan_en`` or ``test_mode``. Both are constants in both modes, so the turn

@@ -271,3 +271,71 @@ slow is now 0.39 ns below sign-off (+0.18 above it in ``pass4-clean``). Its
 cause was not traced; hold at slow is not the corner that limits hold, and at
 fast ``rpt_ready``'s hold is +0.11 ns above sign-off. The trial's figures are
 no sign-off result.
+
+Views by mode and corner, on run b1's top
+-----------------------------------------
+
+The views were rewritten (commits ``19bb2cd`` to ``a41f95b``): each mode and
+corner in a session of its own, from that mode's constraints without input
+drivers or port budgets, on the corner's parasitics as sign-off reads them,
+with one pair of clock-tree-path arcs, and for the top in a late and an early
+copy matched to the top's own timing with OCV (``flow/common/view_calibrate.tcl``,
+*REMBANG-MPS integration*, Views). The trial reads the late copy with
+``read_liberty -max`` and the early one with ``-min``, and its balanced
+clocking now puts sign-off's 5% OCV on the chip's latency, because sign-off
+counts the budgets from one of the top's registers and derates the clock path
+to it.
+
+We tried this on the routed top of run ``b1`` (*Rebuilds of release 1.0*),
+which is commit ``8865a1b``'s layout, in a second clone at commit ``a41f95b``:
+``make views`` and ``make integration-trial``, with the sign-off figures from
+``signoff run signoff/mps_top.toml --only timing`` on the same database (setup
++0.336 ns, hold +0.022 ns; it read the slice through its new flow view). This
+is a trial of the method on an older layout, not of a release.
+
+Balanced clocking against sign-off, the largest amount by which a port's view
+slack exceeds its sign-off slack in each group, in ns, before (run ``rel4``'s
+views, ``func``, slow) and after (run ``b1``'s top, both modes alike):
+
+================= ============ ============== ============== ==============
+group, check      before, slow after, slow    after, typical after, fast
+================= ============ ============== ============== ==============
+``smp_*`` setup   +0.47        +0.045         +0.023         +0.024
+``smp_*`` hold    +0.36        +0.037         +0.019         +0.009
+``cmd_valid`` su  +0.73        +0.005         +0.001         +0.047
+``cmd_data`` hold +0.36        +0.012         +0.008         -0.002
+``cmd_ready`` su  +0.15        -0.402         -0.254         -0.125
+``rpt_ready`` su  +0.85        +0.011         +0.006         +0.072
+``rpt_ready`` ho  -0.39        -0.279         -0.150         -0.119
+``rpt_*`` out su  +0.33        -0.352         -0.225         -0.086
+``rpt_*`` out ho  +0.04        -0.210         -0.145         -0.122
+``scan_in`` su    +0.58        +0.028         +0.016         +0.038
+``scan_in`` hold  (not given)  +0.016         +0.010         +0.003
+``scan_out`` su   +0.19        -0.364         -0.232         -0.114
+================= ============ ============== ============== ==============
+
+The sessions' summary lines list, over the 0.02 ns bar:
+
+- at slow, ``smp_i``, ``smp_q`` and ``smp_valid`` (setup up to +0.045, hold up
+  to +0.037) and ``scan_in`` setup (+0.028);
+- at typical, ``smp_*`` setup (+0.020 to +0.023);
+- at fast, ``rpt_ready`` setup (+0.072), ``cmd_valid`` setup (+0.047),
+  ``scan_in`` setup (+0.038) and ``smp_q`` setup (+0.024);
+- in every session, the two resets (+1.0 to +5.2 ns), which the trial bounds
+  as sign-off does, with ``set_max_delay 8.68 -ignore_clock_latency``, while
+  the views now carry their recovery and removal arcs: the two are not the
+  same check, and the reset figures must still come from the top's sign-off.
+
+The rest are cases we have not closed. A chip's timer drives an input of the
+view into the pin's lumped capacitance, where sign-off drives the RC network
+of the block's own wire, and the calibration takes one figure at the
+constraints' load and input edge for tables that the timer reads at other
+ones. Outputs read 0.1 to 0.5 ns below sign-off in setup and hold alike. Sign-off
+counts each budget from one of the top's registers and gives credit for the
+clock path that this register shares with the one at the port; the chip, which
+sees neither, gets no such credit. ``rpt_ready``'s hold, 0.39 ns below
+sign-off on ``rel4``'s views, is 0.28 ns below here for the same reason: its
+path ends at the report output registers, like the outputs'. Both are on the
+safe side, and we have left them.
+
+Run ``rel5``'s views have not been tried yet.

@@ -1,0 +1,96 @@
+Rebuilds of release 1.0 (run b1)
+================================
+
+Release 1.0 (run ``rel4``) did not repeat on another machine. A clean
+``make signoff NUM_CORES=8`` of commit ``8865a1b`` there gave the slice
+SIGNOFF PASS and the top SIGNOFF FAIL (its extra-rule DRC decks timed out,
+and its ``record`` check read 4% less wire and 20 more excepted endpoints).
+The layouts parted from rel4's from placement on. This record finds where
+builds part and why, on a machine of the same kind (15 cores, 47 GB), and
+with the stage digits of ``scripts/stage_digits.py``: the SHA-1 of every
+stage database and view, without Yosys's source attributes (which hold the
+clone's path) and the dates of the SPEF and GDS.
+
+Run ``b1``
+----------
+
+``make abstract-slice NUM_CORES=8`` and then ``make final-top NUM_CORES=6``
+in a fresh clone of commit ``8865a1b`` (``/work/b1``), with an empty
+``build/`` and nothing from outside the repository. Against the rebuild of
+the same commit on the other machine (digits from its report):
+
+================================ ============= ============= =========
+slice stage                      other machine ``b1``        same
+================================ ============= ============= =========
+``2_floorplan.odb``              ``0feb85c1``  ``0feb85c1``  yes
+``3_1_place_gp_skip_io.odb``     ``0cdfeeec``  ``0cdfeeec``  yes
+``3_3_place_gp.odb``             ``da3e8c74``  ``da3e8c74``  yes
+``3_place.odb``                  ``96c51793``  ``96c51793``  yes
+``4_cts.odb``                    ``515d2727``  ``9a55bf60``  no
+================================ ============= ============= =========
+
+So the two machines agree up to placement and part at the clock tree. Every
+top stage reads the slice's views, which come after the slice's tree, so the
+top's digits cannot agree either.
+
+Where the clock tree parts
+--------------------------
+
+The slice's tree stage was run again from ``b1``'s ``3_place.odb`` in a second
+clone (``/work/det``), changing one thing at a time:
+
+==================================================== ==================
+run of the tree stage                                ``4_1_cts.odb``
+==================================================== ==================
+``b1`` itself (``/work/b1``, make's environment)      ``9a55bf60``
+second clone, 8 threads, twice                        ``6461c131``
+second clone, 4 threads                               ``6461c131``
+second clone, environment 5,000 bytes longer          ``cc29f439``
+second clone, environment 777 bytes longer            ``6461c131``
+==================================================== ==================
+
+The result follows the size of the process environment, not the thread count.
+The tree builder's own tree is the same in all of them; they differ in where
+``flow/common/macro_clock.tcl`` hangs an SRAM clock pin. It votes for the
+clock net that most of the SRAM's data registers sit on, and between nets
+with equal votes it took the first one met. The registers came in the order of
+``lsort`` on their odb handles, whose text holds each object's address, so the
+order moved with the heap. Commit ``84a9065`` sorts the registers by name and
+breaks a tie by the net's name. With it, the three conditions of the second
+clone give one digest, ``9a55bf60``, which is also ``b1``'s (whose heap had
+happened to give the name order).
+
+Placement
+---------
+
+Global placement repeated under every condition tried, from ``b1``'s
+``2_floorplan.odb`` (``3_1_place_gp_skip_io.odb`` = ``0cdfeeec`` each time):
+1, 4, 8 and 15 threads; the process tied to cores 0-3 and to cores 0-7; an
+environment 5,000 bytes longer; and OpenROAD run under ``qemu-x86_64`` as three
+other processors, ``Nehalem`` (no AVX or FMA), ``Haswell`` and
+``EPYC-Milan``. The thread count that NUM_CORES gives is the only one the flow
+uses: ORFS passes ``-threads $(NUM_CORES)`` to every OpenROAD step, and the
+project's own OpenROAD calls do the same.
+
+Run ``rel4``'s placement differed from both machines' all the same. Its
+machine is gone, its databases were not kept and no tool digest was recorded
+for it, so we could not find the stage where it parted or the cause. What is
+left is a different build of the tools, which we can neither show nor rule
+out. Since commit ``e89c88e`` every ``make signoff`` ends with the stage
+digits, with the digests of the programs behind ``openroad``, ``yosys``,
+``klayout`` and ``signoff`` and of the platform's libraries and abstracts at
+the head of the table. ``make stage-digits DIGITS_COMPARE=FILE`` names the
+first stage at which a build parts from a recorded one.
+
+A fresh clone in another folder repeats the slice. Run ``rel5`` (commit
+``dd3d33b``, ``/work/rel5``) gives ``b1``'s digits from synthesis to
+``3_place.odb``. Its tree stage adds a buffer at each slice clock pin (commit
+``b053ecb``), so from there on it parts from ``b1``, as
+``scripts/stage_digits.py --compare`` reports::
+
+    tools: PASS, 5 stages equal
+    mps_slice: FAIL, first differing stage 4_1_cts.odb (7 of 19 compared differ)
+
+Its ``4_1_cts.odb`` (``a1ac9b14``) is the one that the second clone gave from
+``b1``'s placement with the same tree script, in another folder and another
+environment.
