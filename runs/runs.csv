@@ -29,5 +29,5 @@ eco1,2026-12-25,mps_top,final stage again on rel3b's route (ECO slow cap 1.12) +
 eco2,2026-12-25,mps_top,final stage again on rel3b's route (ECO cap 1.12 / 0.88) + timing sign-off only,+0.734,0,+0.046,0,not run,not counted,not counted,eco_corners.rst
 rel4,2026-12-25,mps_slice,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.384,0,+0.023,0,0,23747,651918,release.rst
 rel4,2026-12-25,mps_top,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.279,0,+0.056,0,0,21815,477011,release.rst
-b1,2026-12-25,mps_slice,rebuild of 8865a1b to GDS and views (no sign-off); stage digits equal the other machine's to placement,not run,not run,not run,0,not run,23747,not counted,determinism.rst
-b1,2026-12-25,mps_top,rebuild of 8865a1b to GDS (6 threads) + timing-only sign-off on new slice views; views and trial of a41f95b,+0.336,0,+0.022,not counted,not run,not counted,not counted,integration_trial.rst
+b1,2026-12-25,mps_slice,rebuild of 8865a1b to GDS and views (no sign-off); stage digits equal the other machine's to placement,not run,not run,not run,0,not run,23747,650961,determinism.rst
+b1,2026-12-25,mps_top,rebuild of 8865a1b to GDS (6 threads) + timing-only sign-off on new slice views; views and trial of a41f95b,+0.336,0,+0.022,not counted,not run,21814,470830,integration_trial.rst
