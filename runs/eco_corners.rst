@@ -115,3 +115,8 @@ DRC, LVS, antennas, power, IR and the function checks did not run on
 ``eco1`` or ``eco2``, and neither is recorded in ``runs/signoff.csv``.
 The ECO's hold repair in ``eco2`` stopped at +0.04 ns against its margin of
 0.05 ns.
+
+Since commit ``433d978`` both levels' configurations set the factors (1.12
+at slow, 0.88 at fast), and the views' corner SPEF use the same two
+(``flow/common/corner_spef.tcl``). Run ``rel5`` is the first full build with
+them.
