@@ -97,8 +97,13 @@ export HOLD_SLACK_MARGIN = 0.05
 # Routing
 #
 # Decap cells next to some cells break the kit's Metal1 spacing rule (M1.b),
-# so the rows are filled with plain fill cells only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# so the rows are filled with plain fill cells only, the widest first. Each
+# fill cell's n+ stub abuts the row's substrate-tie rail, so with fill_1 and
+# fill_2 alone a row pair was one Activ polygon of some 25,000 vertices across
+# the top, and the kit's extra rules LU.c and Act.c took hours on it (the top's
+# DRC timed out on a slower machine). fill_8 and fill_4 draw the same rails
+# with far fewer stubs: the slice's extra decks went from 5,318 s to 2,284 s.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Detailed routing keeps cuts of different nets 0.23 um apart, 10 nm over the
 # kit's rule, because the kit's Magic input rules merge cuts at exactly
