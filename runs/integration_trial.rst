@@ -334,8 +334,44 @@ ones. Outputs read 0.1 to 0.5 ns below sign-off in setup and hold alike. Sign-of
 counts each budget from one of the top's registers and gives credit for the
 clock path that this register shares with the one at the port; the chip, which
 sees neither, gets no such credit. ``rpt_ready``'s hold, 0.39 ns below
-sign-off on ``rel4``'s views, is 0.28 ns below here for the same reason: its
-path ends at the report output registers, like the outputs'. Both are on the
-safe side, and we have left them.
+sign-off on ``rel4``'s views, is 0.28 ns below here; its path ends at the
+report output registers, like the outputs', and we took it for the same
+cause, but on run ``rel5``'s views it is within 0.01 ns of sign-off, so that
+is not shown. All of these are on the safe side, and we have left them.
 
-Run ``rel5``'s views have not been tried yet.
+Run ``rel5``'s views
+--------------------
+
+``make integration-trial NUM_CORES=4`` in run ``rel5``'s clone (commit
+``a41f95b``), once the top's sign-off run had written its timing, gave the
+largest excess of view over sign-off in each group, balanced clocking, mode
+``func`` (``shift`` gave the same for every group but the resets), in ns:
+
+================= ========= ========= =========
+group, check      slow      typical   fast
+================= ========= ========= =========
+``smp_*`` setup   +0.037    +0.020    +0.021
+``smp_*`` hold    +0.028    +0.015    +0.007
+``cmd_valid`` su  +0.015    +0.008    +0.045
+``cmd_data`` su   +0.010    +0.005    +0.068
+``cmd_data`` hold -0.004    +0.001    -0.017
+``cmd_ready`` su  -0.358    -0.227    -0.115
+``rpt_ready`` su  +0.017    +0.009    +0.074
+``rpt_ready`` ho  -0.008    +0.008    -0.008
+``rpt_*`` out su  -0.328    -0.210    -0.074
+``rpt_*`` out ho  -0.186    -0.130    -0.107
+``scan_in`` su    +0.031    +0.018    +0.035
+``scan_in`` hold  +0.015    +0.009    +0.003
+``scan_out`` su   -0.343    -0.219    -0.104
+``scan_out`` hold +0.074    +0.008    -0.051
+================= ========= ========= =========
+
+Over the 0.02 ns bar, besides the resets (+1.3 to +4.6 ns, not the same
+check): at slow ``smp_*`` (setup +0.037, hold +0.028), ``scan_in`` setup
+(+0.031) and ``scan_out`` hold (+0.074); at fast ``rpt_ready`` setup
+(+0.074), ``cmd_data`` setup (+0.068), ``cmd_valid`` setup (+0.045),
+``scan_in`` setup (+0.035) and ``smp_q`` setup (+0.021); at typical nothing.
+On these views ``rpt_ready``'s hold comes within 0.01 ns of sign-off at every
+corner. The causes of what is left are those given for run ``b1``'s top; the
+``scan_out`` hold at slow, a clock-to-output figure of the early copy, has not
+been traced further.
