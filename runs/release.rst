@@ -1,5 +1,5 @@
-Release runs (rel1, rel2, rel3, rel4)
-=====================================
+Release runs (rel1 to rel6)
+===========================
 
 Run ``rel1``
 ------------
@@ -452,3 +452,104 @@ passed.
 
 Run ``rel4``'s routed top (slices green with their SRAMs grey, the strip
 blue) and its slice (``scripts/layout_picture.py``).
+
+Runs ``rel5`` and ``rel6``: towards release 1.1
+-----------------------------------------------
+
+Both are ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh
+clone with an empty ``build/``, on a machine of the same kind as run
+``rel4``'s but not that machine (15 cores, 47 GB).
+
+- ``rel5``: clone of commit ``dd3d33b``, started 16:30 UTC. It stopped
+  after the slice's flow and views on a fault of ``make views`` (the slice's
+  list of hand-off Liberty files was empty), which commit ``a41f95b`` fixed.
+  ``git pull`` to ``a41f95b`` and a second ``make signoff`` in the same clone
+  from 17:53 then took the slice's stages as built (their inputs' digests
+  had not changed) and redid the slice's views and everything after. So
+  ``rel5`` is not one uninterrupted call, and it has the old fill.
+- ``rel6``: clone of commit ``c646c47`` (fill cells widest first), one call
+  from 18:49 UTC, not stopped or repeated. ``rel5``'s top DRC ran beside it.
+
+Neither is a release run: ``rel5`` was interrupted, and ``rel6``'s commit is
+not the one that holds its records, and no ``signoff run --release`` ran.
+
+Results
+~~~~~~~
+
+Figures of ``rel6`` (``rel5``'s are the same where not given):
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF PASS: setup +0.413 ns, hold +0.030 ns,
+                            38.7 mW, DRC with the extra rules 1,059 s
+                            (``rel5``: 2,734 s)
+top ``signoff run``         SIGNOFF PASS: setup +0.552 ns, hold +0.054 ns,
+                            DRC with the extra rules 2,394 s (``rel5``:
+                            7,197 s), LVS clean, 192.5 mW
+flat timing                 pass: setup +0.413 ns (func, slow), hold +0.030 ns
+                            (fast); across a slice edge +1.059 and +0.078 ns
+utilization                 pass: 56.48%
+channels                    pass: 19.68 to 20.16 um
+IR sum                      pass: 1.52 mV, 0.13%
+scan shift                  pass: slice 4 chains, top 20
+four-state reset            pass at both levels and on the slice netlist
+memory check                pass
+read latency                pass: 4 cycles in all 9 figures
+strict antenna, slice       fail: 2 items a layer from Metal4 up, 248.5
+                            against 220 (see below)
+strict antenna, top         fail: the same slice item in every slice
+slice inner antenna ratio   pass: 76.40 at most (``smp_i[3]``), limit 100
+self-tests                  each check refused its bad input
+=========================== ====================================================
+
+``make signoff`` ended with ``make signoff: failed: check-antenna-slice
+check-antenna-top`` (exit 2); ``rel5`` gave the same two.
+
+**Strict antenna.** Both levels fail on one gate inside the slice's profile
+SRAM ``u_dump/u_profile/u_mem``, at (834.0, 157.0) um, with a cumulative ratio
+of 248.5 (Metal2 80.3, Metal3 65.8, Metal4 101.5) and no diode. The pin above
+it is ``A_BIST_ADDR[5]``, which a ``sg13g2_tielo`` 26 um away ties low; the
+strict copy of the deck gives the tie cell's small diffusion no credit.
+Sign-off's antenna check passed at both levels. Run ``rel4`` had no item; its
+slice was routed otherwise (its clock tree had no pin buffer). Not fixed yet.
+
+**Top setup.** The ECO now reads sign-off's corner parasitics. It ended at
++0.55 ns setup and +0.05 ns hold by its own figures (from -0.07 and -0.00
+before its round), and sign-off read +0.552 ns (func, slow) and +0.054 ns
+(fast): the ECO's figure is sign-off's within 0.01 ns, where in run ``rel4``
+it was +0.75 against +0.279. Release 1.0 had +0.279 and +0.056 ns. The round
+stopped short of its 0.8 ns aim. ``rel5`` and ``rel6`` give the same top
+timing: their tops are the same database up to detailed routing
+(``5_2_route.odb``), and differ only in the fill.
+
+**Clock slew.** Each slice clock pin now loads the top with 0.019 pF (from
+0.168 pF on ``clk_core`` and 0.087 pF on ``clk_sample``). The ECO's clock
+sinks start at up to 0.265 ns and end at 0.130 ns, with none over its aim of
+0.15 ns (run ``b1``, the old slice: 0.518 before and 0.162 after, at
+``u_slice0/clk_core``).
+
+**Slice.** The ECO's round ended at +0.41 ns and +0.03 ns, as sign-off read
+it (+0.413 and +0.030). Utilization 56.42%.
+
+**Repeatability.** ``rel6`` against ``rel5`` (``scripts/stage_digits.py
+--compare``): the slice is equal from synthesis to ``4_cts.odb`` and again at
+``5_2_route.odb``; its ``5_1_grt.odb`` files differ in 12 bytes of data that
+the DEF does not carry (their DEF files are equal). From ``5_3_fillcell.odb``
+on they differ by the fill. The top is equal from synthesis to
+``5_2_route.odb``, fill apart, although each read its own build of the slice.
+The two clones sat in different folders and ran at different times.
+
+**DRC time.** With the widest fill first, the slice's DRC with the extra
+rules took 1,059 s against 2,734 s in ``rel5``, and the top's ``extra4``
+deck 17 minutes (``rel5``: 100 minutes for ``extra4`` and 107 for ``extra0``,
+7,197 s for the whole DRC).
+
+.. image:: pictures/rel5_top_overview.png
+   :width: 640
+
+.. image:: pictures/rel5_slice_final.png
+   :width: 300
+
+Run ``rel5``'s routed top and slice (``scripts/layout_picture.py``; ``rel6``'s
+differ only in the fill, which the pictures do not show).

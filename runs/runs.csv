@@ -31,3 +31,7 @@ rel4,2026-12-25,mps_slice,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,
 rel4,2026-12-25,mps_top,GDS and sign-off (ECO); SIGNOFF PASS and release PASS,+0.279,0,+0.056,0,0,21815,477011,release.rst
 b1,2026-12-25,mps_slice,rebuild of 8865a1b to GDS and views (no sign-off); stage digits equal the other machine's to placement,not run,not run,not run,0,not run,23747,650961,determinism.rst
 b1,2026-12-25,mps_top,rebuild of 8865a1b to GDS (6 threads) + timing-only sign-off on new slice views; views and trial of a41f95b,+0.336,0,+0.022,not counted,not run,21814,470830,integration_trial.rst
+rel5,2026-12-25,mps_slice,GDS and sign-off (ECO on corner parasitics); SIGNOFF PASS; strict antenna fails,+0.413,0,+0.030,0,0,23747,651939,release.rst
+rel5,2026-12-25,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 7197 s); strict antenna fails,+0.552,0,+0.054,0,0,not counted,478535,release.rst
+rel6,2026-12-25,mps_slice,GDS and sign-off (fill widest first); SIGNOFF PASS (DRC 1059 s); strict antenna fails,+0.413,0,+0.030,0,0,23747,651939,release.rst
+rel6,2026-12-25,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2394 s); strict antenna fails,+0.552,0,+0.054,0,0,not counted,478535,release.rst
