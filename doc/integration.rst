@@ -61,11 +61,11 @@ Clocks and port budgets
 
 ============== ============== ============================== ==============================
 clock          period         registers at the block's pins  latency inside the block,
-                                                             run ``rel4``
+                                                             run ``rel6``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.30, 2.14, 1.52 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.58, 1.66, 1.17 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.06, 1.97, 1.37 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.49, 1.59, 1.12 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
@@ -356,12 +356,15 @@ of the arcs, since the chip applies its own.
 How far the views stand from the block's sign-off was tried in an empty chip
 (run record *Integration trial of the top's views*). With the chip's
 registers clocked at the mean latency of the table in *Clocks and port
-budgets*, derated by 5% as sign-off derates it, the views read at most 0.045
-ns above sign-off at slow (``smp_*``), 0.023 ns at typical and 0.072 ns at
-fast (``rpt_ready`` setup), and outputs read 0.1 to 0.5 ns below it. The reset
-arcs are recovery and removal checks, not sign-off's bound, so their figures
-come from the table in *Resets*. These figures are from the views' method on
-run ``b1``'s top (commit ``a41f95b`` on the layout of ``8865a1b``).
+budgets*, derated by 5% as sign-off derates it, the views of run ``rel5``
+read at most 0.037 ns above sign-off at slow (``smp_*``; ``scan_out`` hold
++0.074 ns), nothing over 0.02 ns at typical and 0.074 ns at fast
+(``rpt_ready`` setup), and outputs read 0.1 to 0.4 ns below it. A chip
+should keep those amounts as margin on the ports named. The reset arcs are
+recovery and removal checks, not sign-off's bound, so their figures come from
+the table in *Resets*. Run ``rel6``'s views come from the same top database
+but for the fill, which the timing does not see; the trial was not repeated
+on them.
 
 The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the
