@@ -94,3 +94,19 @@ A fresh clone in another folder repeats the slice. Run ``rel5`` (commit
 Its ``4_1_cts.odb`` (``a1ac9b14``) is the one that the second clone gave from
 ``b1``'s placement with the same tree script, in another folder and another
 environment.
+
+Runs ``rel5`` and ``rel6``, two fresh clones in different folders started
+three hours apart, compare as follows (``runs/digits/rel5.txt`` and
+``rel6.txt``; ``rel6`` adds the new fill, and ``rel5``'s slice was built by
+its first call)::
+
+    tools: PASS, 5 stages equal
+    mps_slice: FAIL, first differing stage 5_1_grt.odb (10 of 36 compared differ)
+    mps_top: FAIL, first differing stage 5_3_fillcell.odb (27 of 45 compared differ)
+
+The slice's ``5_1_grt.odb`` files differ in 12 bytes that their DEF files do
+not show (the DEF files are equal), and the slice's ``5_2_route.odb`` is equal
+again; from the fill step on both levels differ by the fill cells alone. So
+the top was built to the same routed database from two builds of the slice,
+and sign-off read the same setup (+0.552 ns) and hold (+0.054 ns) on both. A
+build on another machine has not been compared yet.
