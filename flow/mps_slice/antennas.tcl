@@ -27,6 +27,7 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "Slice input diodes: $count"
+source $::env(COMMON_TCL_DIR)/tie_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose
