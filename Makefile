@@ -96,11 +96,11 @@ INPUTS_$(1).route = $(call RESULTS,$(1))/5_1_grt.odb $(call RESULTS,$(1))/5_1_gr
 INPUTS_$(1).final = $(call RESULTS,$(1))/5_route.odb $(call RESULTS,$(1))/5_route.sdc flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_spef.tcl \
   flow/common/cut_spacing.tcl $(4)
 endef
-$(eval $(call layout_inputs,mps_slice,,flow/mps_slice/antennas.tcl flow/common/tie_diodes.tcl))
+$(eval $(call layout_inputs,mps_slice,,flow/mps_slice/antennas.tcl))
 # The top's tree and timing repair read the slice's timing views, and its
 # floorplan the slice's abstract
 SLICE_RESULTS = $(call RESULTS,mps_slice)
-$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/common/tie_diodes.tcl flow/mps_top/fastroute.tcl))
+$(eval $(call layout_inputs,mps_top,$(addprefix $(SLICE_RESULTS)/mps_slice_,slow.lib typ.lib fast.lib),flow/mps_top/antennas.tcl flow/mps_top/fastroute.tcl))
 
 # Synthesis, floorplan and placement of a block
 define block_stages

@@ -27,7 +27,6 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "Slice input diodes: $count"
-source $::env(COMMON_TCL_DIR)/tie_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose

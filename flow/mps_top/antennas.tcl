@@ -36,7 +36,6 @@ foreach slice [$block getInsts] {
   }
 }
 puts "Slice edge diodes: $count"
-source $::env(COMMON_TCL_DIR)/tie_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose
