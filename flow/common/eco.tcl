@@ -300,8 +300,8 @@ detailed_route {*}$route_args
 
 # 5. Antennas, fill, supplies
 #
-# The top repairs to ECO_ANTENNA_MARGIN percent under the rule, because its
-# checker sees no wire of a slice or an SRAM behind their input pins.
+# Both levels repair to ECO_ANTENNA_MARGIN percent under the rule, because
+# the checker sees no wire of a slice or an SRAM behind their input pins.
 # repair_antennas -ratio_margin narrows only the partial ratios, and the kit
 # sets only cumulative ones on its metals, so the cumulative limits are
 # lowered for the repair and put back before the database is written.

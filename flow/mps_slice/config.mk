@@ -129,7 +129,14 @@ export ECO_DATA_BUFFER = sg13g2_buf_8
 export ECO_REPEATER_UM = 1000
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0.03
-export ECO_ANTENNA_MARGIN = 0
+# check_antennas leaves out an SRAM's own Metal2 behind its input pin, which
+# the kit's deck counts: up to 82.4 of the cumulative ratio (the LEFs'
+# ANTENNAMAXAREACAR, 2P 512x32 A_ADDR[7]). Run rel6's slice read 177.9 in
+# check_antennas and 248.5 in the strict check at the gate behind
+# u_dump/u_profile/u_mem/A_ADDR[5], whose driver's diffusion joins only over
+# Metal5. Repair to half the rule, as the top does: 100 + 82.4 + 0.9 (the
+# SRAM's Metal1) stays under the rule's 200.
+export ECO_ANTENNA_MARGIN = 50
 
 # The ECO, the corner parasitics of the views (flow/common/corner_spef.tcl)
 # and sign-off read the kit's nominal wire capacitance times 1.12 at the slow
