@@ -623,6 +623,19 @@ top's antenna repair then sees the long top-level wires into the slices. The
 top also places a diode beside each slice input and beside each gate that a
 slice output drives.
 
+Antennas at the SRAM inputs. ``check_antennas`` leaves out an SRAM's own
+Metal2 behind its input pin, which the kit's deck counts: up to 82.4 of the
+cumulative ratio (the LEFs' ``ANTENNAMAXAREACAR``, ``A_ADDR[7]`` of the 2P
+512x32). In run ``rel6`` the slice's net into ``u_dump/u_profile/u_mem``
+``A_ADDR[5]`` ran 356 um on Metal2 to Metal5 from its buffer,
+whose diffusion joins the net only over Metal5: ``check_antennas`` read 177.9
+against the rule's 200, the strict copy of the deck 248.5 (80.3 on Metal2, of
+which 69.7 is the SRAM's own, 65.8 on Metal3, 101.5 on Metal4). The slice's
+ECO therefore repairs antennas to half the rule, as the top's does
+(``ECO_ANTENNA_MARGIN = 50``), so that 100 plus the SRAM's 82.4 and its
+Metal1 stays under 200. On ``rel6``'s routed slice that margin flags 125
+nets.
+
 Layers and power. Slices route on Metal1 to Metal5 and use TopMetal1 only
 for their grid, with Metal5 straps across the SRAMs' Metal4 supply pins and
 TopMetal1 straps as the slice's supply pins. The top routes its signals on

@@ -508,11 +508,19 @@ check-antenna-top`` (exit 2); ``rel5`` gave the same two.
 
 **Strict antenna.** Both levels fail on one gate inside the slice's profile
 SRAM ``u_dump/u_profile/u_mem``, at (834.0, 157.0) um, with a cumulative ratio
-of 248.5 (Metal2 80.3, Metal3 65.8, Metal4 101.5) and no diode. The pin above
-it is ``A_BIST_ADDR[5]``, which a ``sg13g2_tielo`` 26 um away ties low; the
-strict copy of the deck gives the tie cell's small diffusion no credit.
-Sign-off's antenna check passed at both levels. Run ``rel4`` had no item; its
-slice was routed otherwise (its clock tree had no pin buffer). Not fixed yet.
+of 248.5 (Metal2 80.3, Metal3 65.8, Metal4 101.5) and no diode. Sign-off's
+antenna check passed at both levels. Run ``rel4`` had no item; its slice was
+routed otherwise (its clock tree had no pin buffer). Not fixed in these runs.
+
+Correction, from a later trace on ``rel6``'s slice GDS (klayout's netlist
+extraction on the deck's layers, probed at the gate): the gate is behind
+``A_ADDR[5]`` (net ``u_dump/u_profile/net8363``), not behind the tied
+``A_BIST_ADDR[5]`` named here first, which was read from the pin nearest the
+gate. The net runs 356 um on Metal2 to Metal5 from its buffer
+``u_dump/u_profile/place8368``, whose diffusion (0.71 um2) joins it only over
+Metal5; 69.7 of its Metal2 figure is the SRAM's own wire, which
+``check_antennas`` leaves out (it read 177.9 against 200 on Metal4). The fix
+is in *Run rel7* below.
 
 **Top setup.** The ECO now reads sign-off's corner parasitics. It ended at
 +0.55 ns setup and +0.05 ns hold by its own figures (from -0.07 and -0.00
