@@ -16,6 +16,8 @@
 #      fanout limit;
 #   4. legalisation of new and resized cells only; the nets of new, resized
 #      or moved cells and the nets whose pins changed are routed again;
+#      then a diode beside each SRAM input pin whose net is over
+#      ECO_SRAM_ANTENNA_MARGIN percent under the antenna rule;
 #   5. antenna repair to ECO_ANTENNA_MARGIN percent under the rule, fill and
 #      supply connection.
 #
@@ -241,6 +243,57 @@ foreach name [eco_near_limit max_fanout 1.0] {
   incr index
 }
 
+# 3b. Nets into SRAM inputs
+#
+# check_antennas leaves out an SRAM's own Metal2 behind its input pin, which
+# the kit's deck counts: up to 82.4 of the cumulative ratio (the LEFs'
+# ANTENNAMAXAREACAR, A_ADDR[7] of the 2P 512x32). Each net into an SRAM input
+# that is over ECO_SRAM_ANTENNA_MARGIN percent under the rule on its present
+# wires gets a diode beside the SRAM pin, which step 4 places; the net is then
+# routed again. Only these nets are held to the margin, so that diodes are
+# not spent on nets that the checker sees whole.
+if {$::env(ECO_SRAM_ANTENNA_MARGIN) > 0} {
+  set sram_limits {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} continue
+    set rule [$layer getDefaultAntennaRule]
+    lappend sram_limits $rule [$rule getCAR]
+    $rule setCAR [expr {[$rule getCAR] * (100 - $::env(ECO_SRAM_ANTENNA_MARGIN)) / 100.0}]
+  }
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set sram_diodes 0
+  set sram_nets {}
+  foreach inst [$::eco_block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[dict exists $sram_nets [$net getName]]} continue
+      dict set sram_nets [$net getName] 1
+      if {[check_antennas -net [$net getName]] == 0} continue
+      # Beside the pin, outside the SRAM's edge that holds it
+      set pin [$iterm getBBox]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - [$diode_master getHeight]}]
+      } else {
+        set y [$box yMax]
+      }
+      set diode [odb::dbInst_create $::eco_block $diode_master eco_sram_diode_$sram_diodes]
+      [$diode findITerm A] connect $net
+      $diode setLocation [$pin xMin] $y
+      $diode setPlacementStatus PLACED
+      puts "ECO SRAM antenna: [$net getName] into [$inst getName]/[[$iterm getMTerm] getName] gets eco_sram_diode_$sram_diodes"
+      incr sram_diodes
+    }
+  }
+  foreach {rule limit} $sram_limits {
+    $rule setCAR $limit
+  }
+  puts "ECO SRAM antenna: $sram_diodes diodes for [dict size $sram_nets] nets into SRAM inputs"
+}
+
 # 4. Legalise new and resized cells only
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
@@ -300,8 +353,8 @@ detailed_route {*}$route_args
 
 # 5. Antennas, fill, supplies
 #
-# Both levels repair to ECO_ANTENNA_MARGIN percent under the rule, because
-# the checker sees no wire of a slice or an SRAM behind their input pins.
+# The top repairs to ECO_ANTENNA_MARGIN percent under the rule, because its
+# checker sees no wire of a slice or an SRAM behind their input pins.
 # repair_antennas -ratio_margin narrows only the partial ratios, and the kit
 # sets only cumulative ones on its metals, so the cumulative limits are
 # lowered for the repair and put back before the database is written.

@@ -134,9 +134,12 @@ export ECO_HOLD_MARGIN = 0.03
 # ANTENNAMAXAREACAR, 2P 512x32 A_ADDR[7]). Run rel6's slice read 177.9 in
 # check_antennas and 248.5 in the strict check at the gate behind
 # u_dump/u_profile/u_mem/A_ADDR[5], whose driver's diffusion joins only over
-# Metal5. Repair to half the rule, as the top does: 100 + 82.4 + 0.9 (the
-# SRAM's Metal1) stays under the rule's 200.
-export ECO_ANTENNA_MARGIN = 50
+# Metal5. Nets into SRAM inputs are held to half the rule (100 + 82.4 + 0.9
+# for the SRAM's Metal1 stays under the rule's 200); the rest, which the
+# checker sees whole, to the rule. Half the rule on every net (run rel7) put
+# 344 diodes into the slice and its utilization to 56.58%.
+export ECO_SRAM_ANTENNA_MARGIN = 50
+export ECO_ANTENNA_MARGIN = 0
 
 # The ECO, the corner parasitics of the views (flow/common/corner_spef.tcl)
 # and sign-off read the kit's nominal wire capacitance times 1.12 at the slow

@@ -143,6 +143,9 @@ export ECO_HOLD_MARGIN = 0.05
 # pass4-clean, scripts/antenna_inner.tcl), which the top's checker can't see.
 # Repair at the top to half the rule covers it.
 export ECO_ANTENNA_MARGIN = 50
+# Its ECO_ANTENNA_MARGIN already holds the nets into the top's own SRAMs to
+# half the rule
+export ECO_SRAM_ANTENNA_MARGIN = 0
 
 # The ECO, the corner parasitics of the views (flow/common/corner_spef.tcl)
 # and sign-off read the kit's nominal wire capacitance times 1.12 at the slow
