@@ -61,11 +61,11 @@ Clocks and port budgets
 
 ============== ============== ============================== ==============================
 clock          period         registers at the block's pins  latency inside the block,
-                                                             run ``rel6``
+                                                             run ``rel7``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.06, 1.97, 1.37 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.49, 1.59, 1.12 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           2.98, 1.93, 1.35 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.87, 1.83, 1.28 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
@@ -356,15 +356,15 @@ of the arcs, since the chip applies its own.
 How far the views stand from the block's sign-off was tried in an empty chip
 (run record *Integration trial of the top's views*). With the chip's
 registers clocked at the mean latency of the table in *Clocks and port
-budgets*, derated by 5% as sign-off derates it, the views of run ``rel5``
-read at most 0.037 ns above sign-off at slow (``smp_*``; ``scan_out`` hold
-+0.074 ns), nothing over 0.02 ns at typical and 0.074 ns at fast
-(``rpt_ready`` setup), and outputs read 0.1 to 0.4 ns below it. A chip
-should keep those amounts as margin on the ports named. The reset arcs are
-recovery and removal checks, not sign-off's bound, so their figures come from
-the table in *Resets*. Run ``rel6``'s views come from the same top database
-but for the fill, which the timing does not see; the trial was not repeated
-on them.
+budgets*, derated by 5% as sign-off derates it, the views of run ``rel7``
+read nothing over 0.02 ns above sign-off at slow and typical, and up to
+0.064 ns at fast (``rpt_ready`` setup; ``cmd_data`` setup 0.049 and
+``scan_in`` setup 0.048), and outputs read 0.02 to 0.34 ns below it (run
+``rel5``'s views: 0.037 ns at slow, 0.074 ns at fast). A chip should keep those amounts as
+margin on the ports named. ``rpt_ready`` and ``cmd_valid`` hold were not
+compared on run ``rel7``'s views. The reset arcs are recovery and removal
+checks, not sign-off's bound, so their figures come from the table in
+*Resets*.
 
 The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the

@@ -630,11 +630,14 @@ cumulative ratio (the LEFs' ``ANTENNAMAXAREACAR``, ``A_ADDR[7]`` of the 2P
 ``A_ADDR[5]`` ran 356 um on Metal2 to Metal5 from its buffer,
 whose diffusion joins the net only over Metal5: ``check_antennas`` read 177.9
 against the rule's 200, the strict copy of the deck 248.5 (80.3 on Metal2, of
-which 69.7 is the SRAM's own, 65.8 on Metal3, 101.5 on Metal4). The slice's
-ECO therefore repairs antennas to half the rule, as the top's does
-(``ECO_ANTENNA_MARGIN = 50``), so that 100 plus the SRAM's 82.4 and its
-Metal1 stays under 200. On ``rel6``'s routed slice that margin flags 125
-nets.
+which 69.7 is the SRAM's own, 65.8 on Metal3, 101.5 on Metal4). Holding every net of the slice to half the rule (run
+``rel7``) cleared it but put in 344 diodes and took the slice over its
+utilization band. The slice's ECO therefore holds only the nets into SRAM
+inputs to half the rule (``ECO_SRAM_ANTENNA_MARGIN = 50``): each one over it
+gets a diode beside the SRAM pin before the ECO's legalisation and
+rerouting, so that 100 plus the SRAM's 82.4 and its Metal1 stays under 200.
+The other nets, which the checker sees whole, are repaired to the rule. On
+``rel7``'s routed slice one net was over (trial ``t8``).
 
 Layers and power. Slices route on Metal1 to Metal5 and use TopMetal1 only
 for their grid, with Metal5 straps across the SRAMs' Metal4 supply pins and

@@ -375,3 +375,40 @@ On these views ``rpt_ready``'s hold comes within 0.01 ns of sign-off at every
 corner. The causes of what is left are those given for run ``b1``'s top; the
 ``scan_out`` hold at slow, a clock-to-output figure of the early copy, has not
 been traced further.
+
+Run ``rel7``'s views
+--------------------
+
+``make integration-trial NUM_CORES=4`` in run ``rel7``'s clone (commit
+``44433a7``), after its ``make signoff``, gave the largest excess of view
+over sign-off in each group, balanced clocking, in ns (``func``; ``shift``
+gives the same for every group but the resets and ``scan_out`` setup at fast,
+-0.102):
+
+================= ========= ========= =========
+group, check      slow      typical   fast
+================= ========= ========= =========
+``smp_*`` setup   +0.004    +0.003    +0.015
+``smp_*`` hold    -0.002    -0.001    -0.001
+``cmd_valid`` su  -0.393    -0.230    -0.086
+``cmd_data`` su   +0.015    +0.008    +0.049
+``cmd_data`` hold +0.010    +0.006    -0.019
+``cmd_ready`` su  -0.328    -0.210    -0.125
+``rpt_ready`` su  +0.009    +0.005    +0.064
+``rpt_*`` out su  -0.320    -0.206    -0.095
+``rpt_*`` out ho  -0.109    -0.088    -0.101
+``scan_in`` su    +0.017    +0.009    +0.048
+``scan_in`` hold  +0.010    +0.006    +0.011
+``scan_out`` su   -0.335    -0.215    -0.103
+``scan_out`` hold -0.019    -0.036    -0.071
+================= ========= ========= =========
+
+Over the 0.02 ns bar, besides the resets (+1.2 to +5.2 ns, not the same
+check): at fast ``rpt_ready`` setup (+0.064), ``cmd_data`` setup (+0.049)
+and ``scan_in`` setup (+0.048); at slow and typical nothing. Against run
+``rel5``'s views, ``smp_*`` and ``scan_out`` hold at slow and ``cmd_valid``
+at fast are now under the bar. ``rpt_ready`` hold and ``cmd_valid`` hold were
+not compared: the trial found no sign-off figure for them in this run's
+sign-off reports (a ``-`` in its table), and why was not traced. This is a
+miss of the trial, not a pass. The causes of the fast-corner setup excess
+are those given for run ``b1``'s top.

@@ -561,3 +561,115 @@ deck 17 minutes (``rel5``: 100 minutes for ``extra4`` and 107 for ``extra0``,
 
 Run ``rel5``'s routed top and slice (``scripts/layout_picture.py``; ``rel6``'s
 differ only in the fill, which the pictures do not show).
+
+Run ``rel7``: the strict antenna item, and utilization
+------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``44433a7`` with an empty ``build/``, one call from 22:54 to 01:03 UTC
+(7,716 s), not stopped or repeated. Commit ``44433a7`` holds run ``rel6``'s
+records and the slice's ECO at half the antenna rule on every net
+(``ECO_ANTENNA_MARGIN = 50``). ``signoff run --release`` ran on the slice
+once its recording run had ended (3 cores, 23:43 to 00:00, beside the top's
+flow), and on the top once its recording run had ended (8 cores, 00:41 to
+00:58, beside the project's own checks), each with its own ``--out``. Then
+``make integration-trial NUM_CORES=4`` ran in the same clone (01:03 to
+01:05). A klayout run of the strict antenna check on a copy of the slice's
+GDS (23:25 to 23:32) and read-only scripts ran beside it.
+
+An earlier clone of commit ``ac57886`` (a diode beside each tie cell that
+drives an SRAM input, from a wrong reading of the ``rel6`` item) was stopped
+six minutes in, in synthesis, once the item's net had been traced (commit
+``14d2ae9`` corrects the ``rel6`` record above); ``41a7a97`` reverts it.
+
+Results
+~~~~~~~
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF PASS: setup +0.402 ns, hold +0.030 ns,
+                            38.75 mW, clock slew 114.6 ps, IR 0.052%, DRC
+                            with the extra rules 1,000 s
+slice ``--release``         SIGNOFF PASS (30 passed, ``record`` 17 of 17)
+top ``signoff run``         SIGNOFF PASS: setup +0.641 ns, hold +0.037 ns,
+                            192.1 mW, clock slew 58.8 ps, IR 0.084%, DRC with
+                            the extra rules 2,299 s, LVS clean
+top ``--release``           SIGNOFF PASS (31 passed, ``record`` 18 of 18; its
+                            DRC 949 s)
+flat timing                 pass: setup +0.402 ns (func, slow), hold +0.030 ns
+                            (fast); across a slice edge +0.589 and +0.139 ns
+utilization                 **fail: 56.58%** against 56% within 0.5 points
+channels                    pass: 19.68 to 20.16 um
+IR sum                      pass: 1.63 mV, 0.14%
+scan shift                  pass: slice 4 chains, top 20
+four-state reset            pass at both levels and on the slice netlist
+memory check                pass
+read latency                pass: 4 cycles in all 9 figures
+strict antenna, slice       pass: no item
+strict antenna, top         pass: no item
+slice inner antenna ratio   pass: 76.40 at most (``smp_i[3]``), limit 100
+self-tests                  each check refused its bad input
+=========================== ====================================================
+
+``make signoff`` ended with ``make signoff: failed: check-utilization`` (exit
+2). From ``build/flow/reports/check-utilization.log``::
+
+    cells         30627 standard cells, 653725 um2 (no fill or decap)
+    utilization   56.6%, target 56% within 0.5 points
+    FAIL utilization: 56.6% against 56%
+
+**Antennas.** The slice's ECO found 134 nets over half the rule and put in
+329 diodes, then 15 more in a second round (``6_1_eco.log``: ``GRT-0015``),
+and its later rounds at the rule found none. The strict check then read no
+item at either level, where ``rel6`` had 248.5 behind ``A_ADDR[5]``. The 344
+diodes (1,786 um2 more cell area than ``rel6``'s 651,939 um2) took the
+slice's utilization from 56.48% to 56.58%, over the 0.5-point band. The
+slice's routed database before the ECO is ``rel6``'s (``5_2_route.odb`` has
+the same digest in ``runs/digits/rel6.txt`` and ``runs/digits/rel7.txt``).
+
+**Top.** Synthesized again on the new slice views, the top's ECO ended at
++0.64 ns setup and +0.03 ns hold by its own figures, and sign-off read
++0.641 and +0.037 ns (release 1.0: +0.279 and +0.056 ns; ``rel6``: +0.552
+and +0.054). Excepted endpoints 5,174 (``rel6``: 5,198), wire 2.503e6 um.
+
+The integration trial on these views is in ``runs/integration_trial.rst``
+(*Run rel7's views*). Run ``rel7``'s routed top:
+
+.. image:: pictures/rel7_top_overview.png
+
+Slice ECO with the margin on SRAM nets only (``t8``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_antennas`` sees every net whole but the SRAM's own Metal2, so only
+nets into SRAM inputs need the margin. On ``rel6``'s routed slice, at half
+the rule, 1 of the 731 nets into SRAM inputs is over it
+(``u_dump/u_profile/net8363``), against 125 nets in all. Commit ``0f5ea6f``
+gives the ECO a step 3b: each net into an SRAM input that is over
+``ECO_SRAM_ANTENNA_MARGIN`` (50 in the slice) percent under the rule gets a
+diode beside the SRAM pin, which the ECO's legalisation places; the net is
+then routed again with the ECO's other nets. ``ECO_ANTENNA_MARGIN`` is 0 in
+the slice again.
+
+Trial ``t8`` ran the slice's final stage alone with commit ``0f5ea6f``'s
+flow (ORFS ``do-6_1_fill``, ``eco_extract.tcl``, ``eco.tcl``,
+``do-6_final.sdc do-6_report do-gds`` at 8 threads) on a copy of run
+``rel7``'s slice databases up to ``5_route``, 01:05 to 01:23 UTC, then
+``scripts/check_utilization.py`` and ``scripts/antenna_strict.sh`` on its
+result. Not a ``make`` run and no sign-off run: the top was not rebuilt on
+it. From its log::
+
+    ECO SRAM antenna: u_dump/u_profile/net8363 into u_dump/u_profile/u_mem/A_ADDR[5] gets eco_sram_diode_0
+    ECO SRAM antenna: 1 diodes for 731 nets into SRAM inputs
+    [INFO GRT-0015] Inserted 11 diodes.
+    worst slack max 0.41
+    worst slack min 0.03
+    cells         30295 standard cells, 651918 um2 (no fill or decap)
+    PASS utilization: 56.5% against 56%
+    antenna: 0 items, worst readable ratio 0.0, 0 over 220 or unread
+    ANTENNA PASS
+
+The 11 diodes are the ECO's rounds at the rule after its reroute (8 nets),
+as in earlier runs. Its slice:
+
+.. image:: pictures/t8_slice_final.png

@@ -35,3 +35,6 @@ rel5,2026-12-25,mps_slice,GDS and sign-off (ECO on corner parasitics); SIGNOFF P
 rel5,2026-12-25,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 7197 s); strict antenna fails,+0.552,0,+0.054,0,0,not counted,478535,release.rst
 rel6,2026-12-25,mps_slice,GDS and sign-off (fill widest first); SIGNOFF PASS (DRC 1059 s); strict antenna fails,+0.413,0,+0.030,0,0,23747,651939,release.rst
 rel6,2026-12-25,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2394 s); strict antenna fails,+0.552,0,+0.054,0,0,not counted,478535,release.rst
+rel7,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS (DRC 1000 s); release run PASS; utilization 56.58% fails,+0.402,0,+0.030,0,0,23747,653725,release.rst
+rel7,2026-12-26,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2299 s); release run PASS,+0.641,0,+0.037,0,0,not counted,476230,release.rst
+t8,2026-12-26,mps_slice,final stage only on rel7's 5_route (ECO with SRAM-net antenna margin); no sign-off,+0.41 (ECO),not read,+0.03 (ECO),0,not read,not counted,651918,release.rst
