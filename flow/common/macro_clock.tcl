@@ -140,6 +140,62 @@ proc macro_clock_free_net {register} {
   error "no clock port above [$register getName]"
 }
 
+proc macro_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A buffer of the type of sibling on net, beside the macro's clock pin
+proc macro_clock_buffer_on {net sibling inst port} {
+  set block [ord::get_db_block]
+  set name "macro_clock_[string map {/ _} [$inst getName]]_$port"
+  set buffer [odb::dbInst_create $block [$sibling getMaster] $name]
+  set chosen [odb::dbNet_create $block ${name}_net]
+  $chosen setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $chosen
+  set pin_box [[$inst findITerm ${port}_CLK] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "Macro clock: $name added on [$net getName] beside [$sibling getName]"
+  return $chosen
+}
+
+# A buffer on the leaf's parent net, or the leaf itself, if either has room
+proc macro_clock_on_leaf {leaf inst port max_fanout} {
+  set driver [macro_clock_driver $leaf]
+  if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [$parent getITerms]] - 1 < $max_fanout} {
+      return [macro_clock_buffer_on $parent $driver $inst $port]
+    }
+  }
+  if {[llength [$leaf getITerms]] - 1 < $max_fanout} {
+    return $leaf
+  }
+  return ""
+}
+
+# A buffer on the nearest net above the leaf's parent that has room
+proc macro_clock_above {leaf inst port max_fanout} {
+  set net $leaf
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [macro_clock_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$depth > 0 && [llength [$net getITerms]] - 1 < $max_fanout} {
+      return [macro_clock_buffer_on $net $driver $inst $port]
+    }
+  }
+  return ""
+}
+
 # After the tree: each pin beside its registers' commonest free clock net
 proc macro_clock_attach {max_fanout} {
   foreach entry $::macro_clock_pins {
@@ -154,34 +210,18 @@ proc macro_clock_attach {max_fanout} {
     set block [ord::get_db_block]
 
     # A buffer of the leaf's own type beside the leaf's driver, so that the
-    # macro's clock pin, a large load, does not slow the registers' edge
-    set leaf [$block findNet [lindex $choices 0]]
-    set driver ""
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    # macro's clock pin, a large load, does not slow the registers' edge;
+    # failing that, the leaf itself. Where both are full, the next leaf in
+    # that order, and after the last, the nets above the first leaf, nearest
+    # first (run rel8's top found both full at u_profile_sum/u_cprofile/u_mem
+    # and stopped).
     set chosen ""
-    if {$driver ne "" && [$driver findITerm A] ne "NULL"} {
-      set parent [[$driver findITerm A] getNet]
-      if {[llength [$parent getITerms]] - 1 < $max_fanout} {
-        set name "macro_clock_[string map {/ _} [$inst getName]]_$port"
-        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-        set chosen [odb::dbNet_create $block ${name}_net]
-        $chosen setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm X] connect $chosen
-        set pin_box [[$inst findITerm ${port}_CLK] getBBox]
-        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-        $buffer setPlacementStatus PLACED
-        puts "Macro clock: $name added on [$parent getName] beside [$driver getName]"
-      }
+    foreach {name count} $choices {
+      set chosen [macro_clock_on_leaf [$block findNet $name] $inst $port $max_fanout]
+      if {$chosen ne ""} break
     }
-
-    # Parent full: onto the leaf itself, if it has room
-    if {$chosen eq "" && [llength [$leaf getITerms]] - 1 < $max_fanout} {
-      set chosen $leaf
+    if {$chosen eq ""} {
+      set chosen [macro_clock_above [$block findNet [lindex $choices 0]] $inst $port $max_fanout]
     }
     if {$chosen eq ""} {
       error "no room on the clock tree for [$inst getName]/${port}_CLK"
