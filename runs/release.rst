@@ -673,3 +673,47 @@ The 11 diodes are the ECO's rounds at the rule after its reroute (8 nets),
 as in earlier runs. Its slice:
 
 .. image:: pictures/t8_slice_final.png
+
+Run ``rel8``: the top's tree stage stops
+----------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``4a7025d`` (commit ``0f5ea6f``'s flow with run ``rel7``'s records)
+with an empty ``build/``, from 01:23 UTC. Its slice repeated trial ``t8``:
+the same ECO lines, and ``6_final.odb`` and ``6_final.gds`` with the same
+digests as ``t8``'s (``scripts/stage_digits.py``); the slice's databases
+equal run ``rel7``'s up to ``5_route`` (``5_1_grt.odb`` apart, whose digest
+has differed between every pair of runs while ``5_2_route.odb`` stayed
+equal). The slice's ``signoff run`` gave SIGNOFF PASS: setup +0.415 ns, hold
++0.031 ns, 38.73 mW, cell area 651,920 um2; ``scripts/check_utilization.py``
+on its ``6_final.odb`` read 56.48% (pass).
+
+The top's tree stage stopped at 02:05 (``4_1_cts.log``)::
+
+    Macro clock: macro_clock_u_finger_mgr_u_fingers_u_mem_A added on clknet_6_60_0_clk_core_regs beside clkbuf_leaf_227_clk_core_regs
+    Error: cts.tcl, 90 no room on the clock tree for u_profile_sum/u_cprofile/u_mem/A_CLK
+
+``flow/common/macro_clock.tcl`` hangs each SRAM's clock pin, after the tree,
+on a buffer on the parent of its registers' commonest leaf, or on the leaf
+itself; here both had their 8 sinks, and the script stopped. The top's
+placement differs from run ``rel7``'s because its slice views differ (one
+SRAM-net diode and 11 at the rule, against 344). ``make signoff`` went on
+to the top's sign-off on a missing database; the run, with the slice's
+release run that had started beside it, was stopped at 02:20. Not a release
+run.
+
+Commit ``c7c254b`` makes the attach try each leaf in the same order, then
+the nets above the first leaf, nearest first; where the first leaf or its
+parent has room the choice is the one made before, so the slice's tree and
+every earlier top are unchanged. Trial ``t9`` ran the top's tree stage alone
+(ORFS ``do-cts`` at 8 threads) with that commit's flow on a copy of
+``rel8``'s databases, 02:17 to 02:19::
+
+    Macro clock: macro_clock_u_profile_sum_u_cprofile_u_mem_A added on clknet_6_21_0_clk_core_regs beside clkbuf_leaf_88_clk_core_regs
+    Macro clock: u_profile_sum/u_cprofile/u_mem/A_CLK on macro_clock_u_profile_sum_u_cprofile_u_mem_A_net
+    worst slack max 0.752
+    worst slack min 0.051
+
+Run ``rel9``, a ``make signoff`` from a fresh clone of commit ``c7c254b``,
+started at 02:20 UTC, with the same release runs to follow; at the time of
+this record it had not ended.

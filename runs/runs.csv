@@ -38,3 +38,6 @@ rel6,2026-12-25,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2394 s); strict ante
 rel7,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS (DRC 1000 s); release run PASS; utilization 56.58% fails,+0.402,0,+0.030,0,0,23747,653725,release.rst
 rel7,2026-12-26,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2299 s); release run PASS,+0.641,0,+0.037,0,0,not counted,476230,release.rst
 t8,2026-12-26,mps_slice,final stage only on rel7's 5_route (ECO with SRAM-net antenna margin); no sign-off,+0.41 (ECO),not read,+0.03 (ECO),0,not read,not counted,651918,release.rst
+rel8,2026-12-26,mps_slice,GDS and sign-off (ECO antenna margin on SRAM nets only); SIGNOFF PASS; utilization 56.48%,+0.415,0,+0.031,0,0,not counted,651920,release.rst
+rel8,2026-12-26,mps_top,clock tree: stopped (no room on the clock tree for u_profile_sum/u_cprofile/u_mem/A_CLK),not reached,not reached,not reached,not routed,not routed,not counted,not reached,release.rst
+t9,2026-12-26,mps_top,clock tree only on rel8's placement (macro clock attach fixed),+0.752,0,+0.051,not routed,not routed,not counted,not read,release.rst
