@@ -714,6 +714,21 @@ every earlier top are unchanged. Trial ``t9`` ran the top's tree stage alone
     worst slack max 0.752
     worst slack min 0.051
 
-Run ``rel9``, a ``make signoff`` from a fresh clone of commit ``c7c254b``,
-started at 02:20 UTC, with the same release runs to follow; at the time of
-this record it had not ended.
+Run ``rel9``: stopped before its end
+------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``c7c254b`` with an empty ``build/``, from 02:20 UTC, with the
+release runs to follow as in ``rel7``. It was stopped at 03:35, in the top's
+ECO, so that the session's work could land in time; it is no release run.
+Up to then:
+
+- slice ``signoff run``: SIGNOFF PASS, setup +0.415 ns, hold +0.031 ns, the
+  same figures as ``rel8``'s (cell area 651,920 um2, wire 1.6075e6 um);
+- slice ``signoff run --release`` (3 cores, 03:16 to 03:34): SIGNOFF PASS,
+  30 passed, ``record`` 17 of 17 against the record that the slice's
+  recording run had just written;
+- top: the tree stage passed with the fixed macro clock attach (after the
+  tree +0.752 ns setup, +0.051 ns hold, as in trial ``t9``), global and
+  detailed routing ended, and the ECO had begun (before its round +0.34 ns
+  setup, -0.00 ns hold by its own figures). No top sign-off ran.

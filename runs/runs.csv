@@ -41,3 +41,5 @@ t8,2026-12-26,mps_slice,final stage only on rel7's 5_route (ECO with SRAM-net an
 rel8,2026-12-26,mps_slice,GDS and sign-off (ECO antenna margin on SRAM nets only); SIGNOFF PASS; utilization 56.48%,+0.415,0,+0.031,0,0,not counted,651920,release.rst
 rel8,2026-12-26,mps_top,clock tree: stopped (no room on the clock tree for u_profile_sum/u_cprofile/u_mem/A_CLK),not reached,not reached,not reached,not routed,not routed,not counted,not reached,release.rst
 t9,2026-12-26,mps_top,clock tree only on rel8's placement (macro clock attach fixed),+0.752,0,+0.051,not routed,not routed,not counted,not read,release.rst
+rel9,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS; release run PASS,+0.415,0,+0.031,0,0,not counted,651920,release.rst
+rel9,2026-12-26,mps_top,detailed route; stopped in the ECO (no sign-off),+0.34 (ECO before),not read,-0.00 (ECO before),not read,not read,not counted,not read,release.rst
