@@ -720,7 +720,7 @@ Run ``rel9``: stopped before its end
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
 commit ``c7c254b`` with an empty ``build/``, from 02:20 UTC, with the
 release runs to follow as in ``rel7``. It was stopped at 03:35, in the top's
-ECO, so that the session's work could land in time; it is no release run.
+ECO, so that this record could be committed in time; it is no release run.
 Up to then:
 
 - slice ``signoff run``: SIGNOFF PASS, setup +0.415 ns, hold +0.031 ns, the
