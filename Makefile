@@ -350,7 +350,9 @@ views: views-mps_slice views-mps_top
 #
 # The top's views as a chip team reads them: the top as a macro in an empty
 # chip, its supplies joined, and its ports timed against the interface budgets
-# in each mode and corner, beside the top's own sign-off figures.
+# in each mode and corner, beside the top's own sign-off figures. It fails
+# when any port group reads more than 0.02 ns above sign-off, or is timed by
+# the views where sign-off's report gives no figure.
 TRIAL := build/integration
 TRIAL_SIGNOFF ?= $(SIGNOFF_RUNS)/mps_top/timing
 .PHONY: integration-trial
@@ -362,9 +364,14 @@ integration-trial: views
 	      TRIAL_SIGNOFF=$(TRIAL_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
 	      openroad -exit -no_init -no_splash -threads 2 scripts/integration_trial.tcl >$(TRIAL)/trial_$${mode}_$$corner.log 2>&1 || \
 	      { tail -5 $(TRIAL)/trial_$${mode}_$$corner.log; exit 1; }; \
-	    echo "== $$mode $$corner"; sed -n '/^u_top\/V/p; /^balanced/p; /^group/,/^views above/p' $(TRIAL)/trial_$${mode}_$$corner.log; \
+	    echo "== $$mode $$corner"; sed -n '/^u_top\/V/p; /^balanced/p; /^group/,/^views not compared/p' $(TRIAL)/trial_$${mode}_$$corner.log; \
 	  done; \
 	done
+	@lists=$$(grep -h -e '^views above' -e '^views not compared' $(TRIAL)/trial_*_*.log | wc -l); \
+	misses=$$(grep -h -e '^views above' -e '^views not compared' $(TRIAL)/trial_*_*.log | grep -vc ': none$$'); \
+	if [ "$$lists" != 12 ]; then echo "integration trial: $$lists of 12 summary lines found"; exit 1; fi; \
+	if [ "$$misses" != 0 ]; then echo "integration trial: $$misses of 12 lists name groups above the bar or not compared"; exit 1; fi; \
+	echo "integration trial: no group above the bar, every group compared"
 
 # Cell table of the plan, from both levels' final databases; RUN names the run
 # in the table's first line

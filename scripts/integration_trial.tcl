@@ -256,6 +256,7 @@ close $stream
 # Per port group: worst slacks and the spread of the difference
 set ::optimism_bar 0.02
 set ::optimistic {}
+set ::uncompared {}
 set layout "%-12s %-5s %5s %10s %9s %9s %9s %21s"
 puts [format $layout group check ports {*}$clockings signoff "balanced-signoff"]
 set groups {}
@@ -267,12 +268,17 @@ dict for {group members} $groups {
   foreach side {max min} check {setup hold} {
     set worst {}
     set differences {}
+    set missing 0
     foreach port $members {
       foreach clocking $clockings {
         set value [dict get $figures $port $side $clocking]
         if {$value ne "" && (![dict exists $worst $clocking] || $value < [dict get $worst $clocking])} {
           dict set worst $clocking $value
         }
+      }
+      if {![dict exists $signoff $port $side] && [dict get $figures $port $side balanced] ne ""} {
+        # the view times this port but sign-off's report has no path at it
+        incr missing
       }
       if {[dict exists $signoff $port $side]} {
         set reference [dict get $signoff $port $side]
@@ -297,6 +303,9 @@ dict for {group members} $groups {
         lappend ::optimistic [format "%s %s %+.3f" $group $check $highest]
       }
     }
+    if {$missing} {
+      lappend ::uncompared "$group $check ($missing of [llength $members])"
+    }
     puts [format $layout $group $check [llength $members] {*}$cells $spread]
   }
 }
@@ -307,4 +316,12 @@ if {[llength $::optimistic]} {
   puts "views above sign-off by more than $::optimism_bar ns: [join $::optimistic {, }]"
 } else {
   puts "views above sign-off by more than $::optimism_bar ns: none"
+}
+# Sign-off's report lists the worst path at each endpoint, so a port that
+# starts no endpoint's worst path has no sign-off figure: a group whose view
+# times such a port is a miss of the trial, not a pass
+if {[llength $::uncompared]} {
+  puts "views not compared, no sign-off figure: [join $::uncompared {, }]"
+} else {
+  puts "views not compared, no sign-off figure: none"
 }
