@@ -110,3 +110,38 @@ again; from the fill step on both levels differ by the fill cells alone. So
 the top was built to the same routed database from two builds of the slice,
 and sign-off read the same setup (+0.552 ns) and hold (+0.054 ns) on both. A
 build on another machine has not been compared yet.
+
+What the slice's ``5_1_grt.odb`` files differ in
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs ``rel7``, ``rel8`` and ``rel9`` built the slice with the same flow up to
+its routing (their ``4_cts.odb`` and ``5_2_route.odb`` are equal), and each
+pair of their ``5_1_grt.odb`` files differs. ``scripts/odb_segments.py``
+walks two OpenDB files and lists the byte segments in which they differ. On
+``rel7`` against ``rel8``::
+
+    12 differing segments
+    at 16008012 / 16008012: 1 / 1 bytes; id list of 164 / 166 entries, 131 / 131 distinct
+    at 16008368 / 16008368: 0 / 8 bytes
+    at 16019491 / 16019499: 1 / 1 bytes; id list of 2117 / 2119 entries, 2024 / 2024 distinct
+    at 16027515 / 16027523: 0 / 8 bytes
+    at 16038445 / 16038461: 1 / 1 bytes; id list of 2117 / 2119 entries, 2024 / 2024 distinct
+    at 16046469 / 16046485: 0 / 8 bytes
+    at 16254823 / 16254847: 1 / 1 bytes; id list of 987 / 986 entries, 968 / 968 distinct
+    ...
+
+Every difference is the length of a list of instance-pin ids in which some
+pins appear more than once: one side holds one or two more repeats, and both
+hold the same distinct pins. The first list, read in full, holds the ``A``
+pins of the input diodes (``input_diode_1``, ``input_diode_2`` and so on),
+with ``input_diode_55`` and ``input_diode_57`` once more in ``rel8``. We
+also dumped from ``rel8`` and ``rel9`` every instance with its place and
+orientation, every net with its pins in order and its route guides, each
+pin's preferred access points and the router's congestion markers. All are
+equal. By their content these lists are the pin references that pin access
+keeps for access points that many instances share, and how often a pin is
+entered depends on the order of the router's threads. We did not read this
+in OpenDB's source. Detailed routing works out pin access again, and its
+database is equal in all three runs, so a ``5_1_grt.odb`` digest that
+differs while ``5_2_route.odb`` is equal is expected and says nothing about
+the layout.
