@@ -135,10 +135,10 @@ pins appear more than once: one side holds one or two more repeats, and both
 hold the same distinct pins. The first list, read in full, holds the ``A``
 pins of the input diodes (``input_diode_1``, ``input_diode_2`` and so on),
 with ``input_diode_55`` and ``input_diode_57`` once more in ``rel8``. We
-also dumped from ``rel8`` and ``rel9`` every instance with its place and
-orientation, every net with its pins in order and its route guides, each
-pin's preferred access points and the router's congestion markers. All are
-equal. By their content these lists are the pin references that pin access
+also dumped from ``rel8`` and ``rel9``, with short OpenROAD scripts that are
+not kept, every instance with its place and orientation, every net with its
+pins in order and its route guides, each pin's preferred access points, and
+the names and boxes of the router's congestion markers. All are equal. By their content these lists are the pin references that pin access
 keeps for access points that many instances share, and how often a pin is
 entered depends on the order of the router's threads. We did not read this
 in OpenDB's source. Detailed routing works out pin access again, and its
