@@ -412,3 +412,58 @@ not compared: the trial found no sign-off figure for them in this run's
 sign-off reports (a ``-`` in its table), and why was not traced. This is a
 miss of the trial, not a pass. The causes of the fast-corner setup excess
 are those given for run ``b1``'s top.
+
+Run ``rel10``'s views
+---------------------
+
+``make integration-trial NUM_CORES=4`` ran in run ``rel10``'s clone (commit
+``056b0f8``) after its ``make signoff``, with the trial script of that
+commit. The same six runs were then made again on the same views and
+sign-off reports with the script of commit ``c7e1c2c``, which also names
+every group that the views time where sign-off's report gives no figure.
+Both gave the same excesses. The largest excess of view over sign-off in
+each group, balanced clocking, in ns, with the number of ports compared
+where sign-off gives a figure for only some of them (``func``; ``shift``
+gives the same to within 0.001 ns for every group but the resets):
+
+================= ========== ========== ==========
+group, check      slow       typical    fast
+================= ========== ========== ==========
+``smp_*`` setup   +0.007     +0.004     +0.015
+``smp_*`` hold    +0.001     +0.000     -0.001
+``cmd_valid`` su  +0.016     +0.008     +0.051
+``cmd_valid`` ho  +0.013     +0.007     -0.009
+``cmd_data`` su   +0.014     +0.007     +0.067
+                  (2 of 32)  (2 of 32)  (1 of 32)
+``cmd_data`` hold -0.036     +0.006     -0.008
+                  (12 of 32) (16 of 32) (22 of 32)
+``cmd_ready`` su  -0.465     -0.289     -0.139
+``rpt_ready`` su  +0.010     +0.005     +0.048
+``rpt_*`` out su  -0.350     -0.223     -0.111
+``rpt_*`` out ho  -0.305     -0.197     -0.169
+``scan_in`` su    +0.017     +0.010     +0.040
+``scan_in`` hold  +0.014     +0.008     +0.011
+``scan_out`` su   -0.343     -0.218     -0.102
+``scan_out`` hold -0.010     -0.031     -0.081
+================= ========== ========== ==========
+
+Over the 0.02 ns bar, besides the resets (+1.2 to +4.6 ns, not the same
+check): at fast ``cmd_data`` setup (+0.067, on the one port that sign-off
+reports), ``cmd_valid`` setup (+0.051), ``rpt_ready`` setup (+0.048) and
+``scan_in`` setup (+0.040); at slow and typical nothing. The causes are
+those given for run ``b1``'s top: the calibration moves each arc to the
+block's own figure at the constraints' load and input edge, and the fast
+tables are read at other ones.
+
+Not compared, from the script of commit ``c7e1c2c``::
+
+    views not compared, no sign-off figure: cmd_data setup (30 of 32), cmd_data hold (20 of 32), rpt_ready hold (1 of 1)    (func, slow)
+    views not compared, no sign-off figure: cmd_data setup (31 of 32), cmd_data hold (10 of 32), rpt_ready hold (1 of 1)    (func, fast)
+
+Sign-off's report gives the worst path at each endpoint, so a port has a
+figure only where it starts the worst path of some endpoint. Most
+``cmd_data`` bits and ``rpt_ready`` start none; ``cmd_valid`` hold, which had
+no figure in run ``rel7``, has one here. For those ports this trial shows
+nothing either way. ``make integration-trial`` now fails when any group is
+over the bar or not compared, so it fails on these views, and this is
+listed as a miss of the views and of the trial, not a pass.

@@ -1,5 +1,5 @@
-Release runs (rel1 to rel6)
-===========================
+Release runs (rel1 to rel10)
+============================
 
 Run ``rel1``
 ------------
@@ -732,3 +732,109 @@ Up to then:
   tree +0.752 ns setup, +0.051 ns hold, as in trial ``t9``), global and
   detailed routing ended, and the ECO had begun (before its round +0.34 ns
   setup, -0.00 ns hold by its own figures). No top sign-off ran.
+
+Run ``rel10``: release 1.1
+--------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6 --record"`` in a fresh clone of
+commit ``056b0f8`` (commit ``c7c254b``'s flow with run ``rel7``'s records)
+with an empty ``build/``, one call from 03:53:00 to 06:28:42 UTC on
+2026-12-26 (9,342 s), not stopped or repeated. ``signoff run --release``
+ran on each level in the same clone once that level's recording run had
+ended, each with its own ``--out``: the slice from 04:49 to 05:09 (3 cores,
+beside the top's flow), the top from 06:03 to 06:23 (8 cores, after the
+top's recording run). ``make integration-trial NUM_CORES=4`` followed at
+06:29. ``make signoff`` ended with exit status 0:
+
+=========================== ====================================================
+check                       result
+=========================== ====================================================
+slice ``signoff run``       SIGNOFF PASS: setup +0.415 ns, hold +0.031 ns,
+                            DRC with the extra rules 1,174 s
+slice ``--release``         SIGNOFF PASS, ``record`` 17 of 17, DRC 695 s
+top ``signoff run``         SIGNOFF PASS: setup +0.757 ns, hold +0.033 ns,
+                            DRC with the extra rules 2,867 s
+top ``--release``           SIGNOFF PASS, ``record`` 18 of 18, DRC 1,090 s
+flat timing                 pass: setup +0.415 ns, hold +0.030 ns; across a
+                            slice edge +0.955 and +0.067 ns
+utilization                 pass: 56.48% (651,918 um2 of cells)
+channels                    pass: 19.68 to 20.16 um
+IR sum                      pass: 1.42 mV, 0.12% (slice 0.62, top 0.81 mV)
+scan shift                  pass: slice 4 chains, top 20
+four-state reset            pass at both levels and on the slice netlist
+memory check                pass
+read latency                pass: 4 cycles in all 9 figures
+strict antenna, slice       pass: no item
+strict antenna, top         pass: no item
+slice inner antenna ratio   pass: 76.40 at most, limit 100
+self-tests                  each check refused its bad input
+=========================== ====================================================
+
+From the reports::
+
+    SIGNOFF PASS mps_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS mps_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    (--release) PASS  record       17 of 17 items passed, 0 s
+    (--release) SIGNOFF PASS mps_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    (--release) PASS  record       18 of 18 items passed, 0 s
+    (--release) SIGNOFF PASS mps_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its record is ``runs/signoff.csv``, written by the two recording runs, and
+its stage digits are ``runs/digits/rel10.txt``. Against release 1.0 (run
+``rel4``), the top's sign-off setup is +0.757 ns against +0.279 ns and its
+hold +0.033 ns against +0.056 ns; flat timing is +0.415 and +0.030 ns
+against +0.279 and +0.015 ns.
+
+**Repeats.** The slice repeats runs ``rel8`` and ``rel9``: against
+``runs/digits/rel8.txt`` (``scripts/stage_digits.py --compare``) only
+``5_1_grt.odb`` differs, 1 of 36 stages, for the reason given in
+*Rebuilds of release 1.0*, What the slice's ``5_1_grt.odb`` files differ in. Its
+``6_final.odb`` is ``5b1cfa82`` in all three. The top's databases equal
+run ``rel9``'s from synthesis to ``5_2_route.odb`` (``rel9`` was stopped in
+the ECO, so nothing after that can be compared).
+
+**ECO.** The top's ECO read sign-off's corner parasitics and ended at +0.76
+ns setup and +0.00 ns hold by its own figures, where sign-off read +0.757
+and +0.033 ns. The slice's ended at +0.41 and +0.03 ns (sign-off +0.415 and
++0.031). The top's ECO put 363 cells in, resized or moved, and routed 265
+nets again.
+
+**A clock sink over the ECO's aim.** The top's ECO ended with one clock
+sink over its own aim of 0.15 ns::
+
+    ECO before: worst clock-sink slew 0.2219 ns at u_slice0/clk_core, 2 sinks over 0.15 ns
+    ECO clock: 1 sinks of clknet_1_0_5_clk_core (u_slice0/clk_core) get eco_clkbuf_0 at (107.5 321.7)
+    ECO clock: 1 sinks of clknet_1_1_5_clk_sample (u_slice3/clk_sample) get eco_clkbuf_1 at (3235.7 321.7)
+    ECO after: worst clock-sink slew 0.1514 ns at u_slice3/clk_core, 1 sinks over 0.15 ns
+
+``u_slice2/clk_core`` and ``u_slice3/clk_core`` hang on one ``buf_16`` at
+x = 2,510 um. Timed at slow on the ECO's own parasitics, in a separate
+OpenROAD session after the run, ``u_slice3/clk_core`` read 0.1500 ns
+before the ECO, which is not over the aim, so the ECO left it; the buffer's
+own output slew then rose from 0.1006 to 0.1023 ns, because the ECO's other
+clock buffer changed the tree above it, and the pin came out at 0.1514 ns.
+The ECO takes its list of clock sinks once, before its changes, with no
+margin under the aim. Sign-off's clock slew check reads register clock pins
+only, and passed at 57.9 ps for the top. Runs ``rel5``, ``rel6`` and
+``rel7`` ended at 0.130 to 0.138 ns. This stays open; the flow was not
+changed after the release build.
+
+**DRC time.** The top's DRC with the extra rules took 2,867 s, against
+2,299 s in ``rel7``, with the strict antenna deck running beside it as in
+every ``make signoff``; it stays under half of sign-off's 180-minute time-out.
+``patience`` is at its default.
+
+**Integration trial.** The views of this run, with the trial script as it
+stands from commit ``c7e1c2c``, are in *Integration trial of the top's
+views*, Run ``rel10``'s views.
+
+Run ``rel10``'s routed top (slices green with their SRAMs grey, the strip
+blue):
+
+.. image:: pictures/rel10_top_overview.png
+
+What a second build must show: a fresh clone of the commit that holds this
+record, built at the same thread count in a later session (which may be on
+another machine), must pass ``signoff run`` at both levels with ``record``
+against this ``runs/signoff.csv``, and its stage digits are compared with
+``runs/digits/rel10.txt``. Until then release 1.1 rests on one build.

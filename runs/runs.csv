@@ -43,3 +43,5 @@ rel8,2026-12-26,mps_top,clock tree: stopped (no room on the clock tree for u_pro
 t9,2026-12-26,mps_top,clock tree only on rel8's placement (macro clock attach fixed),+0.752,0,+0.051,not routed,not routed,not counted,not read,release.rst
 rel9,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS; release run PASS,+0.415,0,+0.031,0,0,not counted,651920,release.rst
 rel9,2026-12-26,mps_top,detailed route; stopped in the ECO (no sign-off),+0.34 (ECO before),not read,-0.00 (ECO before),not read,not read,not counted,not read,release.rst
+rel10,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS (DRC 1174 s); release run PASS; utilization 56.48%,+0.415,0,+0.031,0,0,not counted,651918,release.rst
+rel10,2026-12-26,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2867 s); release run PASS,+0.757,0,+0.033,0,0,not counted,474587,release.rst

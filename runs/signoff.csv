@@ -1,32 +1,32 @@
 name,figure,value
 mps_slice,bench_search_cycles,4096
 mps_slice,bench_search_passes,8
-mps_slice,cell_area_um2,653725
+mps_slice,cell_area_um2,651918
 mps_slice,core_area_um2,1.82881e+06
 mps_slice,die_area_um2,1.88845e+06
 mps_slice,excepted_endpoints,68
 mps_slice,exceptions,6
-mps_slice,hold_slack_ns,0.030288
+mps_slice,hold_slack_ns,0.030522
 mps_slice,max_delays_ns,8.68
 mps_slice,period_ns,8.68
-mps_slice,power_mw,38.7481
-mps_slice,setup_slack_ns,0.402302
+mps_slice,power_mw,38.7319
+mps_slice,setup_slack_ns,0.414765
 mps_slice,synth_cells,23565
 mps_slice,timed_endpoints,33662
-mps_slice,wire_length_um,1.60952e+06
+mps_slice,wire_length_um,1.60745e+06
 mps_top,bench_search_cycles,4096
 mps_top,bench_search_passes,8
-mps_top,cell_area_um2,476226
+mps_top,cell_area_um2,474587
 mps_top,core_area_um2,8.94703e+06
 mps_top,die_area_um2,9.20102e+06
 mps_top,excepted_endpoints,5174
 mps_top,exceptions,6
-mps_top,hold_slack_ns,0.036797
+mps_top,hold_slack_ns,0.033285
 mps_top,max_delays_ns,8.68
 mps_top,period_ns,8.68
-mps_top,power_mw,192.124
+mps_top,power_mw,191.971
 mps_top,search_cycles_per_pass,512
-mps_top,setup_slack_ns,0.641468
+mps_top,setup_slack_ns,0.756866
 mps_top,synth_cells,22009
 mps_top,timed_endpoints,20806
-mps_top,wire_length_um,2.50274e+06
+mps_top,wire_length_um,2.46602e+06
