@@ -12,8 +12,10 @@ not need). What is seen at the ports, packets and reports included, is
 specified in *REMBANG-MPS interface*.
 
 Every figure below names the run it was taken from. Most are from run
-``rel4``, the release run: a ``make signoff`` from a fresh clone of commit
-``d601215``, in which both levels passed the ``signoff`` command and their ``signoff run --release`` (run record *Release runs*). Those that
+``rel10``, the release run of release 1.1: a ``make signoff`` from a fresh
+clone of commit ``056b0f8``, in which both levels passed the ``signoff``
+command and their ``signoff run --release`` (run record *Release runs*).
+Those that
 ``make signoff`` does not produce (the read-back of the SDC files and the
 settling time of ``scan_en``) are from run ``pass4-clean``, a ``make
 signoff`` of commit ``9855c8f``, and say so. The integration trial ran on the
@@ -23,7 +25,7 @@ Pins
 ----
 
 Coordinates are in um from the lower-left corner of the outline, from the
-abstract of run ``rel4`` (the same as in runs ``rel1`` and ``rel3``). Every signal pin
+abstract of run ``rel10`` (the same as in runs ``rel1`` to ``rel4``). Every signal pin
 sits on the outline edge.
 West and east pins are 0.72 x 0.20 um on Metal3, south pins 0.20 x 0.72 um
 on Metal2. For a bus the table gives the range from its lowest to its highest
@@ -61,11 +63,11 @@ Clocks and port budgets
 
 ============== ============== ============================== ==============================
 clock          period         registers at the block's pins  latency inside the block,
-                                                             run ``rel7``
+                                                             run ``rel10``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           2.98, 1.93, 1.35 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.87, 1.83, 1.28 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.12, 2.00, 1.39 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.81, 1.78, 1.24 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
@@ -90,15 +92,15 @@ Every output comes straight from a register. The block was signed off with an
 
 ==================================== ============ ============ =========================
 ports                                input delay  output delay setup slack left (slow),
-                                                               run ``rel4``
+                                                               run ``rel10``
 ==================================== ============ ============ =========================
-``smp_*`` on ``clk_sample``          13.0 ns                   +17.53 ns
-``cmd_valid``, ``cmd_data``          4.3 ns                    +0.59 ns
-``cmd_ready``                                     4.3 ns       +2.42 ns
-``rpt_ready``                        3.5 ns                    +0.65 ns
-``rpt_valid``, ``rpt_data``                       3.5 ns       +2.10 ns
-``scan_in`` (shift)                  40% (16 ns)               +20.81 ns
-``scan_out`` (shift)                              40% (16 ns)  +21.09 ns
+``smp_*`` on ``clk_sample``          13.0 ns                   +17.43 ns
+``cmd_valid``, ``cmd_data``          4.3 ns                    +0.89 ns
+``cmd_ready``                                     4.3 ns       +2.20 ns
+``rpt_ready``                        3.5 ns                    +1.31 ns
+``rpt_valid``, ``rpt_data``                       3.5 ns       +2.30 ns
+``scan_in`` (shift)                  40% (16 ns)               +20.58 ns
+``scan_out`` (shift)                              40% (16 ns)  +20.40 ns
 ==================================== ============ ============ =========================
 
 The slack is the worst of each group in the top's sign-off, mode ``func``
@@ -143,12 +145,12 @@ bound's figures below from the block's sign-off.
 ================ ======================== ===================================
 reset            ``func`` (synchronizers) ``shift`` (bypass to the registers)
 ================ ======================== ===================================
-``rst_core_n``   +7.50 ns                 +0.73 ns
-``rst_sample_n`` +8.19 ns                 +3.59 ns
+``rst_core_n``   +7.52 ns                 +1.01 ns
+``rst_sample_n`` +8.03 ns                 +3.30 ns
 ================ ======================== ===================================
 
 These are the worst setup or recovery slacks against the 8.68 ns bound at
-slow in the top's sign-off of run ``rel4``.
+slow in the top's sign-off of run ``rel10``.
 
 Handshakes
 ----------
@@ -172,7 +174,7 @@ block and of each slice, and everything below. The chip joins each strap at
 both of its ends, on TopMetal2 just outside the west and east edges. The
 abstract's TopMetal2 obstruction covers the whole width (see *Keep-outs*), so
 the edge is the only place where a chip router can reach a strap. In the
-abstract of run ``rel4`` each strap is one pin shape over the full width,
+abstract of run ``rel10`` each strap is one pin shape over the full width,
 plus a 2 um shape at each edge.
 
 The straps reach the outline in builds from commit ``49a8bcc`` on. In earlier
@@ -183,16 +185,16 @@ router and must not go to the chip.
 The specification allows 3% static IR drop per rail (36 mV at 1.2 V), split
 2.0% for the slice and 1.0% for the top, so by budget the block takes the
 whole 3% and leaves the chip nothing. The measured drops on ``VDD`` in the
-sign-off of run ``rel4`` are far below the budget: 0.62 mV in a slice and 0.78
-mV in the top, 1.40 mV (0.12%) added together by the project's own IR sum
+sign-off of run ``rel10`` are far below the budget: 0.62 mV in a slice and 0.79
+mV in the top, 1.42 mV (0.12%) added together by the project's own IR sum
 (``make check-ir-sum``), which takes each level's worst rail for both rails
-(``VSS`` alone: 0.35 and 0.79 mV). Each level
+(``VSS`` alone: 0.35 and 0.81 mV). Each level
 was analysed with ideal supplies along all of its supply pins, which for the
 top means every TopMetal2 strap held at the supply over its whole length. If
 the chip accepts the measured figure, it has 2.88% (34.6 mV) for its own grid
 up to the straps, including the drop along each strap from the point where the
 chip feeds it. The sign-off power figure of the block over the bench workload
-in run ``rel4`` is 192.4 mW, of which 155.0 mW is counted on its macros,
+in run ``rel10`` is 192.0 mW, of which 155.3 mW is counted on its macros,
 mostly the four slices at 38.7 mW each.
 
 Keep-outs
@@ -208,7 +210,7 @@ core is inset from the outline by 20.16 um on the west and east, 18.9 um on
 the south and 20.52 um on the north, and the margin holds only pin wires and
 the ends of the straps. The block asks for no placement halo from the chip
 beyond room to reach the pins and the strap ends on their layers. These
-figures are from the abstract of run ``rel4``.
+figures are from the abstract of run ``rel10``.
 
 Antennas
 --------
@@ -220,7 +222,7 @@ the block a driver often joins its pin only through a metal above the pin's
 layer, and a checker would credit its diffusion to the pin's layer and pass a
 long wire there without a diode. The chip should therefore treat a net driven
 by one of the block's outputs as having no diode at the block's end. The
-abstract of run ``rel4`` gives gate area on all 128 inputs and no diffusion
+abstract of run ``rel10`` gives gate area on all 128 inputs and no diffusion
 area. Abstracts built before commit ``de61b8b``, such as that of run
 ``pass4-clean``, still give their outputs a diffusion area.
 
@@ -233,23 +235,23 @@ cumulative ratio behind the pin on a layer where no diode of the block joins.
 
 ================ ========================= =============================
 inputs           largest own ratio,        pin and layer
-                 run ``rel4``
+                 run ``rel10``
 ================ ========================= =============================
-``smp_q``        95.06                     ``smp_q[10]``, Metal5
-``smp_i``        90.91                     ``smp_i[16]``, Metal5
-``cmd_data``     84.97                     ``cmd_data[11]``, Metal3
-``rst_sample_n`` 78.87                     Metal3
-``smp_valid``    72.44                     ``smp_valid[1]``, Metal3
-``rst_core_n``   67.62                     Metal3
-``scan_in``      53.20                     ``scan_in[1]``, Metal5
-``test_mode``    25.69                     Metal2
-``scan_en``      21.20                     Metal3
-``rpt_ready``    0.68                      Metal2
-``cmd_valid``    0.00
+``scan_in``      73.69                     ``scan_in[1]``, Metal3
+``rpt_ready``    72.62                     Metal3
+``smp_i``        69.37                     ``smp_i[0]``, Metal3
+``smp_q``        65.81                     ``smp_q[30]``, Metal5
+``cmd_data``     58.80                     ``cmd_data[11]``, Metal3
+``smp_valid``    47.75                     ``smp_valid[0]``, Metal3
+``rst_core_n``   47.65                     Metal3
+``rst_sample_n`` 37.95                     Metal3
+``cmd_valid``    32.56                     Metal3
+``scan_en``      0.81                      Metal2
+``test_mode``    0.00
 ================ ========================= =============================
 
-The check leaves out the two clock pins. In run ``rel4`` no input is over
-100 (run ``rel3``: at most 95.44), so the chip keeps a cumulative ratio of at least 104 at every input. The
+The check leaves out the two clock pins. In run ``rel10`` no input is over
+100 (run ``rel4``: at most 95.06), so the chip keeps a cumulative ratio of at least 126 at every input. The
 top's ECO repairs antennas to half the rule's cumulative ratios since commit
 ``8751f86``; in run ``rel1``, before it, the largest was 196.19 at
 ``smp_q[18]`` and 39 of the 126 inputs were over 100. A chip whose own wire
@@ -279,9 +281,9 @@ chains      clock          owner      flops per chain
 19          ``clk_sample`` top        68
 =========== ============== ========== ==================
 
-The chain lengths are those of run ``rel4`` (the same as in runs ``rel1`` and ``rel3``). The longest chain has 1,886
+The chain lengths are those of run ``rel10`` (the same as in runs ``rel1`` to ``rel4``). The longest chain has 1,886
 flops, so one load takes 75.4 us at 25 MHz. No chain mixes the two clocks, and
-the scan shift simulation of run ``rel4`` shifted all 20. ``test_mode`` high
+the scan shift simulation of run ``rel10`` shifted all 20. ``test_mode`` high
 forces every clock gate open and passes the reset pins straight to the
 registers, past the synchronizers, which are not on a chain. ``scan_en`` high
 selects shift.
@@ -356,13 +358,14 @@ of the arcs, since the chip applies its own.
 How far the views stand from the block's sign-off was tried in an empty chip
 (run record *Integration trial of the top's views*). With the chip's
 registers clocked at the mean latency of the table in *Clocks and port
-budgets*, derated by 5% as sign-off derates it, the views of run ``rel7``
+budgets*, derated by 5% as sign-off derates it, the views of run ``rel10``
 read nothing over 0.02 ns above sign-off at slow and typical, and up to
-0.064 ns at fast (``rpt_ready`` setup; ``cmd_data`` setup 0.049 and
-``scan_in`` setup 0.048), and outputs read 0.02 to 0.34 ns below it (run
-``rel5``'s views: 0.037 ns at slow, 0.074 ns at fast). A chip should keep those amounts as
-margin on the ports named. ``rpt_ready`` and ``cmd_valid`` hold were not
-compared on run ``rel7``'s views. The reset arcs are recovery and removal
+0.067 ns at fast (``cmd_data`` setup; ``cmd_valid`` setup 0.051,
+``rpt_ready`` setup 0.048 and ``scan_in`` setup 0.040), and outputs read
+0.01 to 0.47 ns below it. A chip should keep those amounts as margin on the
+ports named. Sign-off's report gives no figure for ``rpt_ready`` hold and
+for most ``cmd_data`` bits (it lists the worst path at each endpoint), so
+those were not compared on run ``rel10``'s views. The reset arcs are recovery and removal
 checks, not sign-off's bound, so their figures come from the table in
 *Resets*.
 
@@ -370,14 +373,14 @@ The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the
 final database with all three corners loaded and writes what the timer
 resolved. Each port budget is given against the clock pin of one register
-near the mean clock arrival (``-reference_pin``), in run ``rel4``
-``u_dll/point_q[2][10]`` for ``clk_core`` and ``sample_q[7]`` for
+near the mean clock arrival (``-reference_pin``), in run ``rel10``
+``u_profile_sum/prof_number[13]`` for ``clk_core`` and ``sample_q[11]`` for
 ``clk_sample``. The files hold the mode's case
 analysis on ``scan_en`` and ``test_mode``, the 5% OCV derates, the
 ``sg13g2_buf_2`` drivers and the 10 fF loads. Read back in ``sta`` on the
 hand-off netlist, SPEF and slow Liberty of run ``pass4-clean``, they gave the
 same worst slack in each mode as the committed constraints (run record
 *Integration trial of the top's views*). This read-back is not part of
-``make signoff`` and was not repeated on the views of run ``rel4``. They describe the block on its own,
+``make signoff`` and was not repeated on the views of run ``rel10``. They describe the block on its own,
 so the chip's constraints should take the budgets from the table in *Clocks
 and port budgets* instead.

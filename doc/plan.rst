@@ -767,7 +767,7 @@ Cell counts
 -----------
 
 The table below is generated from the final databases of run
-``rel4`` by ``scripts/cell_table.py`` (``make cell-table``), and the
+``rel10`` by ``scripts/cell_table.py`` (``make cell-table``), and the
 plan includes its output unchanged. A cell belongs to the unit whose name
 heads its instance path. Buffers and delay cells that the flow or the ECO
 inserted are taken out of the units and counted by the cause that their name
@@ -788,18 +788,18 @@ prefix records:
 - placement repair: ``place``, the design repair that timing-driven global
   placement keeps. The tool does not name the cause of each buffer. In the
   slice it found 31 slew, 300 fanout and 1 capacitance violations and 19 long
-  wires and inserted 3,282 buffers in 338 nets. At the top it found 257, 317,
-  202 and 225 and inserted 3,436 buffers in 658 nets.
+  wires and inserted 3,282 buffers in 338 nets. At the top it found 259, 317,
+  202 and 225 and inserted 3,435 buffers in 658 nets.
 - setup repair: ``rebuffer``, ``split`` and ``gain``. In this run setup
-  repair inserted no buffer in the slice and 5 at the top. Otherwise it only
+  repair inserted no buffer in the slice and 4 at the top. Otherwise it only
   resized cells.
 - port buffers: ``input`` and ``output``.
 
 The third table below follows each design-repair buffer up its buffer chain to the
-port or register that drives the net. In the slice, 1,885 of the 4,029 carry
+port or register that drives the net. In the slice, 1,885 of the 4,039 carry
 ``scan_en`` to the 5,519 scan flops and 900 carry the two resets, which every
 flop takes. Most of the rest sit on the broadcasts from the slice control and
-the correlator groups to the array. The same two nets take 1,641 of 4,588 at
+the correlator groups to the array. The same two nets take 1,662 of 4,528 at
 the top.
 
 .. include:: cell_counts.rst
