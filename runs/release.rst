@@ -838,3 +838,37 @@ record, built at the same thread count in a later session (which may be on
 another machine), must pass ``signoff run`` at both levels with ``record``
 against this ``runs/signoff.csv``, and its stage digits are compared with
 ``runs/digits/rel10.txt``. Until then release 1.1 rests on one build.
+
+Run ``rel11``: release 1.1 built again in the same session
+----------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6"`` (no ``--record``, so each
+level's ``signoff run`` compares its figures with ``runs/signoff.csv``) in
+a fresh clone of commit ``25a3f03``, which holds run ``rel10``'s record, with
+an empty ``build/``, one call from 06:35:41 to 08:57:10 UTC (8,489 s), not
+stopped or repeated, on the same machine as ``rel10`` and with nothing but
+the local CI run of commit ``fe9293a`` beside it for its first 14 minutes.
+It is not the build in a later session that the release asks for. It ended
+with exit status 0::
+
+    SIGNOFF PASS mps_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mps_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       18 of 18 items passed, 0 s
+
+Sign-off read the same figures as in ``rel10`` (slice +0.415 / +0.031 ns,
+top +0.757 / +0.033 ns) and every own check passed again. ``make
+stage-digits DIGITS_COMPARE=runs/digits/rel10.txt`` on it::
+
+    tools: PASS, 5 stages equal
+    mps_slice: FAIL, first differing stage 5_1_grt.odb (1 of 36 compared differ)
+    mps_top: PASS, 45 stages equal
+
+The slice's ``5_1_grt.odb`` differs from ``rel10``'s in the same three
+kinds of id list as in *Rebuilds of release 1.0* (``scripts/odb_segments.py``:
+164 against 166, 2,117 against 2,119 and 986 against 987 entries, the same
+distinct ids); every other stage, views and GDS included, is equal at both
+levels. Its stage digits are ``runs/digits/rel11.txt``. The top's DRC with
+the extra rules took 2,216 s here against 2,867 s in ``rel10``, on the same
+layout, so that figure moves by a quarter between runs of the same input on
+this machine.

@@ -45,3 +45,5 @@ rel9,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS; release run PASS,+0.41
 rel9,2026-12-26,mps_top,detailed route; stopped in the ECO (no sign-off),+0.34 (ECO before),not read,-0.00 (ECO before),not read,not read,not counted,not read,release.rst
 rel10,2026-12-26,mps_slice,GDS and sign-off; SIGNOFF PASS (DRC 1174 s); release run PASS; utilization 56.48%,+0.415,0,+0.031,0,0,not counted,651918,release.rst
 rel10,2026-12-26,mps_top,GDS and sign-off; SIGNOFF PASS (DRC 2867 s); release run PASS,+0.757,0,+0.033,0,0,not counted,474587,release.rst
+rel11,2026-12-26,mps_slice,GDS and sign-off (repeat of rel10 from commit 25a3f03); SIGNOFF PASS with record (DRC 1297 s),+0.415,0,+0.031,0,0,not counted,651918,release.rst
+rel11,2026-12-26,mps_top,GDS and sign-off (repeat of rel10 from commit 25a3f03); SIGNOFF PASS with record (DRC 2216 s),+0.757,0,+0.033,0,0,not counted,474587,release.rst
