@@ -847,7 +847,7 @@ level's ``signoff run`` compares its figures with ``runs/signoff.csv``) in
 a fresh clone of commit ``25a3f03``, which holds run ``rel10``'s record, with
 an empty ``build/``, one call from 06:35:41 to 08:57:10 UTC (8,489 s), not
 stopped or repeated, on the same machine as ``rel10`` and with nothing but
-the local CI run of commit ``fe9293a`` beside it for its first 14 minutes.
+the local CI run of commit ``fe9293a`` beside it for its first 9 minutes.
 It is not the build in a later session that the release asks for. It ended
 with exit status 0::
 
