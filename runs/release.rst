@@ -834,13 +834,13 @@ blue):
 .. image:: pictures/rel10_top_overview.png
 
 What a second build must show: a fresh clone of the commit that holds this
-record, built at the same thread count in a later session (which may be on
+record, built at the same thread count on a later day (which may be on
 another machine), must pass ``signoff run`` at both levels with ``record``
 against this ``runs/signoff.csv``, and its stage digits are compared with
 ``runs/digits/rel10.txt``. Until then release 1.1 rests on one build.
 
-Run ``rel11``: release 1.1 built again in the same session
-----------------------------------------------------------
+Run ``rel11``: release 1.1 built again on the same day
+------------------------------------------------------
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS="-j 6"`` (no ``--record``, so each
 level's ``signoff run`` compares its figures with ``runs/signoff.csv``) in
@@ -848,7 +848,7 @@ a fresh clone of commit ``25a3f03``, which holds run ``rel10``'s record, with
 an empty ``build/``, one call from 06:35:41 to 08:57:10 UTC (8,489 s), not
 stopped or repeated, on the same machine as ``rel10`` and with nothing but
 the local CI run of commit ``fe9293a`` beside it for its first 9 minutes.
-It is not the build in a later session that the release asks for. It ended
+It is not the build on a later day that the release asks for. It ended
 with exit status 0::
 
     SIGNOFF PASS mps_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
