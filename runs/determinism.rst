@@ -145,3 +145,19 @@ in OpenDB's source. Detailed routing works out pin access again, and its
 database is equal in all three runs, so a ``5_1_grt.odb`` digest that
 differs while ``5_2_route.odb`` is equal is expected and says nothing about
 the layout.
+
+Release 1.1 rebuilt (runs ``rel11`` and ``rel13``)
+--------------------------------------------------
+
+Release 1.1 (run ``rel10``) was built twice more from fresh clones at
+``NUM_CORES=8`` and ``-j 6``: run ``rel11`` on the same day and machine,
+and run ``rel13`` after the machine had been stopped and started again,
+with an empty ``/var/cache``, running about 1.6 times slower than before
+(*Release runs*, Run ``rel13``). Against ``runs/digits/rel10.txt``, both
+give equal digits at every stage of both levels, tools, views, SPEF and
+GDS included, except the slice's ``5_1_grt.odb``, which differs in each of
+the three builds (``rel10`` ``c60595fa``, ``rel11`` ``8c27151b``, ``rel13``
+``92b3207c``) while the slice's ``5_2_route.odb`` (``33f8c43e``) and
+everything after it are equal. Both passed ``signoff run`` with ``record``
+at both levels. Whether ``rel13`` ran on another host of the same kind
+we cannot tell; a build on a machine of another kind has not been run.
