@@ -49,5 +49,5 @@ rel11,2026-12-26,mps_slice,GDS and sign-off (repeat of rel10 from commit 25a3f03
 rel11,2026-12-26,mps_top,GDS and sign-off (repeat of rel10 from commit 25a3f03); SIGNOFF PASS with record (DRC 2216 s),+0.757,0,+0.033,0,0,not counted,474587,release.rst
 rel12,2026-12-26,mps_slice,6_final (repeat of rel10 from commit 6866c97); stopped when the machine was stopped; no sign-off,not read,not read,not read,not read,not read,not counted,not read,release.rst
 rel12,2026-12-26,mps_top,flow under way; stopped when the machine was stopped; no sign-off,not read,not read,not read,not read,not read,not counted,not read,release.rst
-rel13,2026-12-26,mps_slice,GDS and sign-off (rebuild of rel10 from commit 6866c97 after a machine restart); SIGNOFF PASS with record (DRC 2015 s),+0.415,0,+0.031,0,0,not counted,651918,release.rst
-rel13,2026-12-26,mps_top,GDS and sign-off (rebuild of rel10 from commit 6866c97 after a machine restart); SIGNOFF PASS with record (DRC 4020 s),+0.757,0,+0.033,0,0,not counted,474587,release.rst
+rel13,2026-12-26,mps_slice,GDS and sign-off (rebuild of rel10 from commit 6866c97 after a machine restart); SIGNOFF PASS with record (DRC 2015 s); release run PASS,+0.415,0,+0.031,0,0,not counted,651918,release.rst
+rel13,2026-12-26,mps_top,GDS and sign-off (rebuild of rel10 from commit 6866c97 after a machine restart); SIGNOFF PASS with record (DRC 4020 s); release run PASS,+0.757,0,+0.033,0,0,not counted,474587,release.rst
