@@ -16,6 +16,7 @@ STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 $(shell mkdir -p $(STAMPS) $(REPORTS))
 RESULTS = $(BUILD)/results/ihp-sg13g2/$(1)/base
+RESULTS_OF = $(BUILD)/results/ihp-sg13g2/$(1)/$(or $(2),base)
 KIT := build/kit/sg13g2_sram.sha256
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -30,7 +31,7 @@ SOURCES_mps_top ?= $(filter-out $(filter-out $(SHARED_FILES),$(call design_files
 TOP_FILES := $(SOURCES_mps_top)
 COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/tapcell.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 
-.PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+.PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
   signoff-early signoff views views-mps_slice views-mps_top cell-table lint ci clean FORCE
 all: place-slice
@@ -171,28 +172,28 @@ SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_STAMP = $(if $(filter 4_cts,$(SLICE_VIEW_STAGE)),cts,final)
 
 # Views of a level: $(1) the level, $(2) the stage, $(3) its modes, $(4) more
-# settings for a sign-off mode's sessions. The routed stage first gets its
+# settings for a sign-off mode's sessions, $(5) the flow variant if not base. The routed stage first gets its
 # SPEF at each corner (flow/common/corner_spef.tcl). The flow mode's views are
 # named LEVEL_CORNER.lib and a sign-off mode's LEVEL_MODE_CORNER.lib; the
 # abstract is written once, with the first mode's slow view. The three corners
 # of a mode run side by side.
 define level_abstract
-	$(if $(filter 6_final,$(2)),$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/corner_spef.tcl \
+	$(if $(filter 6_final,$(2)),$(call ORFS,$(1)) $(if $(5),FLOW_VARIANT=$(5)) run RUN_SCRIPT=$(CURDIR)/flow/common/corner_spef.tcl \
 	  RUN_LOG_NAME_STEM=corner_spef ABSTRACT_STAGE=$(2))
 	first=$(firstword $(3)); for mode in $(3); do \
 	  pids=""; \
 	  for corner in slow typ fast; do \
 	    name=$(1)_$$corner.lib; extra=""; \
 	    if [ $$mode != flow ]; then name=$(1)_$${mode}_$$corner.lib; extra="$(4)"; fi; \
-	    $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
-	      CORNERS=$$corner VIEW_MODE=$$mode ABSTRACT_STAGE=$(2) VIEW_FILE=$(CURDIR)/$(call RESULTS,$(1))/$$name \
+	    $(call ORFS,$(1)) $(if $(5),FLOW_VARIANT=$(5)) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${mode}_$$corner \
+	      CORNERS=$$corner VIEW_MODE=$$mode ABSTRACT_STAGE=$(2) VIEW_FILE=$(CURDIR)/$(call RESULTS_OF,$(1),$(5))/$$name \
 	      VIEW_LEF=$$([ $$mode = $$first ] && [ $$corner = slow ] && echo 1 || echo 0) $$extra \
 	      >/dev/null 2>&1 & pids="$$pids $$!"; \
 	  done; \
-	  for pid in $$pids; do wait $$pid || { echo "abstract $$mode failed: see $(BUILD)/logs/ihp-sg13g2/$(1)/base/abstract_$${mode}_*.log"; exit 1; }; done; \
-	  grep -h "^Clock-tree-path arcs on\|^Block latency" $(BUILD)/logs/ihp-sg13g2/$(1)/base/abstract_$${mode}_*.log; \
+	  for pid in $$pids; do wait $$pid || { echo "abstract $$mode failed: see $(BUILD)/logs/ihp-sg13g2/$(1)/$(or $(5),base)/abstract_$${mode}_*.log"; exit 1; }; done; \
+	  grep -h "^Clock-tree-path arcs on\|^Block latency" $(BUILD)/logs/ihp-sg13g2/$(1)/$(or $(5),base)/abstract_$${mode}_*.log; \
 	done
-	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS,$(1))/$(2).odb $(call RESULTS,$(1))/$(1).lef
+	$(OPENROAD) -python scripts/abstract_antenna.py $(call RESULTS_OF,$(1),$(5))/$(2).odb $(call RESULTS_OF,$(1),$(5))/$(1).lef
 endef
 
 $(STAMPS)/mps_slice.abstract.hash: $(STAMPS)/mps_slice.$(SLICE_VIEW_STAMP).done
@@ -209,6 +210,53 @@ cts-top: $(STAMPS)/mps_top.cts.done
 grt-top: $(STAMPS)/mps_top.grt.done
 route-top: $(STAMPS)/mps_top.route.done
 final-top: $(STAMPS)/mps_top.final.done
+
+# Release 1.2 ECO
+#
+# The blocked move of the TRACK report, made by flow/mps_top/eco_blocked.tcl
+# on release 1.1's routed top, in the flow variant "blocked". Release 1.1's
+# stages and their inputs are left as they are.
+ECO_VARIANT := blocked
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/mps_top/$(ECO_VARIANT)
+ECO_ORFS = $(call ORFS,mps_top) FLOW_VARIANT=$(ECO_VARIANT)
+
+# The RTL, model, testbench and case changes are one patch, applied to a copy
+# under build/eco/src; nothing in place changes
+ECO_PATCH := eco/track_blocked.patch
+ECO_SRC := build/eco/src
+ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(SOURCES_mps_top))
+.PHONY: eco-source eco-synth
+eco-source:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
+	@echo "$(ECO_PATCH) applied to $(ECO_SRC)"
+
+# The patched RTL synthesized as release 1.1's top was; sign-off proves the
+# ECO's netlist against it
+SETTINGS_ecosynth = $(SETTINGS_synth)
+INPUTS_mps_top.ecosynth = $(ECO_SOURCES) eco/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
+  flow/mps_top/synth_canonicalize.tcl
+$(STAMPS)/mps_top.ecosynth.hash: $(STAMPS)/mps_slice.abstract.done eco-source
+$(STAMPS)/mps_top.ecosynth.done: $(STAMPS)/mps_top.ecosynth.hash
+	$(ECO_ORFS) SOURCES="$(ECO_SOURCES)" do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+eco-synth: $(STAMPS)/mps_top.ecosynth.done
+SETTINGS_eco = FILL_CELLS FASTROUTE_TCL
+INPUTS_mps_top.eco = $(call RESULTS,mps_top)/6_final.odb $(call RESULTS,mps_top)/6_final.sdc flow/mps_top/eco_blocked.tcl \
+  flow/common/cut_spacing.tcl
+$(STAMPS)/mps_top.eco.hash: $(STAMPS)/mps_top.final.done
+$(STAMPS)/mps_top.eco.done: $(STAMPS)/mps_top.eco.hash
+	mkdir -p $(ECO_RESULTS)
+	cp $(call RESULTS,mps_top)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(call RESULTS,mps_top)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mps_top/eco_blocked.tcl RUN_LOG_NAME_STEM=6_1_eco_blocked \
+	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc
+	$(ECO_ORFS) do-6_report elapsed do-gds
+	$(OPENROAD) -python scripts/count_cells.py $(ECO_RESULTS)/6_final.odb routing 2>&1 | sed -n '/ after /,$$p' | tee $(REPORTS)/mps_top/cells_eco.txt
+	touch $@
+eco-top: $(STAMPS)/mps_top.eco.done
 
 # Checks
 SLICE_PLACED = $(call RESULTS,mps_slice)/3_place.odb
@@ -320,19 +368,19 @@ VIEW_CORNERS = slow typ fast
 VIEW_LIBS_mps_top = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),mps_top_$(mode)_$(corner)_max.lib mps_top_$(mode)_$(corner)_min.lib))
 VIEW_LIBS_mps_slice = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),mps_slice_$(mode)_$(corner).lib))
 define level_views
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(call RESULTS,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call RESULTS,$(1))/$(1).lef $(HANDOFF)/$(1)/
-	cp $(addprefix $(call RESULTS,$(1))/,$(VIEW_LIBS_$(1))) $(HANDOFF)/$(1)/
-	cp $(call RESULTS,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-	for corner in $(VIEW_CORNERS); do cp $(call RESULTS,$(1))/6_final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+	rm -rf $(HANDOFF)/$(1)$(if $(2),-$(2))
+	mkdir -p $(HANDOFF)/$(1)$(if $(2),-$(2))
+	cp $(call RESULTS_OF,$(1),$(2))/6_final.gds $(HANDOFF)/$(1)$(if $(2),-$(2))/$(1).gds
+	cp $(call RESULTS_OF,$(1),$(2))/$(1).lef $(HANDOFF)/$(1)$(if $(2),-$(2))/
+	cp $(addprefix $(call RESULTS_OF,$(1),$(2))/,$(VIEW_LIBS_$(1))) $(HANDOFF)/$(1)$(if $(2),-$(2))/
+	cp $(call RESULTS_OF,$(1),$(2))/6_final.v $(HANDOFF)/$(1)$(if $(2),-$(2))/$(1).v
+	for corner in $(VIEW_CORNERS); do cp $(call RESULTS_OF,$(1),$(2))/6_final_$$corner.spef $(HANDOFF)/$(1)$(if $(2),-$(2))/$(1)_$$corner.spef || exit 1; done
 	for entry in $(call signoff_modes,$(1)); do \
 	  mode=$${entry%%=*}; \
-	  log=$(BUILD)/logs/ihp-sg13g2/$(1)/base/views_sdc_$$mode.log; \
-	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	  log=$(BUILD)/logs/ihp-sg13g2/$(1)/$(or $(2),base)/views_sdc_$$mode.log; \
+	  $(call ORFS,$(1)) $(if $(2),FLOW_VARIANT=$(2)) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 	    CORNERS="slow typ fast" SIGNOFF_MODE=$$mode MODE_SDC_FILES="$$(echo $${entry#*=} | tr , ' ')" \
-	    MODE_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)/$(1)_$$mode.sdc >/dev/null || { tail -5 $$log; exit 1; }; \
+	    MODE_SDC_OUT=$(CURDIR)/$(HANDOFF)/$(1)$(if $(2),-$(2))/$(1)_$$mode.sdc >/dev/null || { tail -5 $$log; exit 1; }; \
 	  tail -1 $$log; \
 	done
 endef
@@ -346,6 +394,19 @@ views-mps_top: $(STAMPS)/mps_top.abstract.done
 views: views-mps_slice views-mps_top
 	ls -l $(HANDOFF)/*
 
+# Views of the ECO's top, under build/handoff/mps_top-blocked
+SETTINGS_ecoabstract = $(SETTINGS_abstract)
+INPUTS_mps_top.ecoabstract = $(ECO_RESULTS)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl \
+  flow/common/corner_spef.tcl flow/common/eco_spef.tcl flow/common/view_calibrate.tcl scripts/abstract_antenna.py $(STAMPS)/mps_slice.abstract.hash
+$(STAMPS)/mps_top.ecoabstract.hash: $(STAMPS)/mps_top.eco.done
+$(STAMPS)/mps_top.ecoabstract.done: $(STAMPS)/mps_top.ecoabstract.hash
+	$(call level_abstract,mps_top,6_final,func shift,SLICE_VIEW_MODE=$$mode VIEW_CALIBRATE=1,$(ECO_VARIANT))
+	touch $@
+.PHONY: views-eco
+views-eco: $(STAMPS)/mps_top.ecoabstract.done
+	$(call level_views,mps_top,$(ECO_VARIANT))
+	ls -l $(HANDOFF)/mps_top-$(ECO_VARIANT)
+
 # Integration trial
 #
 # The top's views as a chip team reads them: the top as a macro in an empty
@@ -353,14 +414,21 @@ views: views-mps_slice views-mps_top
 # in each mode and corner, beside the top's own sign-off figures. It fails
 # when any port group reads more than 0.02 ns above sign-off, or is timed by
 # the views where sign-off's report gives no figure.
+# make integration-trial-eco does the same on the ECO's top.
 TRIAL := build/integration
 TRIAL_SIGNOFF ?= $(SIGNOFF_RUNS)/mps_top/timing
-.PHONY: integration-trial
+TRIAL_VIEWS ?= $(HANDOFF)/mps_top
+.PHONY: integration-trial integration-trial-eco integration-trial-run
+integration-trial-eco: views-mps_slice views-eco
+	$(MAKE) --no-print-directory integration-trial-run TRIAL=build/integration-eco TRIAL_VIEWS=$(HANDOFF)/mps_top-$(ECO_VARIANT) \
+	  TRIAL_SIGNOFF=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/timing
 integration-trial: views
+	$(MAKE) --no-print-directory integration-trial-run
+integration-trial-run:
 	mkdir -p $(TRIAL)
 	for mode in func shift; do \
 	  for corner in slow typ fast; do \
-	    TRIAL_VIEWS=$(HANDOFF)/mps_top TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_OUT=$(TRIAL) \
+	    TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_OUT=$(TRIAL) \
 	      TRIAL_SIGNOFF=$(TRIAL_SIGNOFF) FLOW_HOME=$(FLOW_HOME) \
 	      openroad -exit -no_init -no_splash -threads 2 scripts/integration_trial.tcl >$(TRIAL)/trial_$${mode}_$$corner.log 2>&1 || \
 	      { tail -5 $(TRIAL)/trial_$${mode}_$$corner.log; exit 1; }; \
@@ -384,9 +452,10 @@ cell-table:
 
 # Sign-off
 #
-# Both levels to GDS and views, the signoff command on each level (the top's
-# reads the slice's report, so it starts once the slice's run has ended), then
-# the project's own checks. The slice's signoff run and its klayout antenna
+# Both levels to GDS and views, the release 1.2 ECO on the top, the signoff
+# command on the slice, on release 1.1's top and on the ECO's top (the tops'
+# runs read the slice's report, so they start once the slice's run has ended),
+# then the project's own checks. The slice's signoff run and its klayout antenna
 # run start as soon as the slice's views are written and run beside the top's
 # flow; the top's antenna run starts once the top's GDS is written. Every step
 # runs; make fails at the end if any failed.
@@ -403,11 +472,18 @@ signoff: views-mps_slice
 	$(MAKE) --no-print-directory views-mps_top >$(REPORTS)/views-mps_top.log 2>&1 || failed="$$failed views-mps_top"; \
 	echo "views-mps_top: $$(tail -1 $(REPORTS)/views-mps_top.log)"; \
 	$(MAKE) --no-print-directory check-antenna-top >$(REPORTS)/check-antenna-top.log 2>&1 & pids="$$pids $$!:check-antenna-top"; \
+	$(MAKE) --no-print-directory eco-synth views-eco >$(REPORTS)/views-eco.log 2>&1 || failed="$$failed views-eco"; \
+	echo "views-eco: $$(tail -1 $(REPORTS)/views-eco.log)"; \
+	$(MAKE) --no-print-directory check-eco-antenna >$(REPORTS)/check-eco-antenna.log 2>&1 & pids="$$pids $$!:check-eco-antenna"; \
 	wait $$slice || failed="$$failed signoff:mps_slice"; \
 	tail -1 $(REPORTS)/signoff_mps_slice.log; \
-	signoff run signoff/mps_top.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top.log 2>&1 || failed="$$failed signoff:mps_top"; \
+	signoff run signoff/mps_top.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top.log 2>&1 & top=$$!; \
+	signoff run signoff/mps_top_$(ECO_VARIANT).toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top_$(ECO_VARIANT).log 2>&1 & eco=$$!; \
+	wait $$top || failed="$$failed signoff:mps_top"; \
 	tail -1 $(REPORTS)/signoff_mps_top.log; \
-	for check in $(SIGNOFF_CHECKS); do \
+	wait $$eco || failed="$$failed signoff:mps_top_$(ECO_VARIANT)"; \
+	tail -1 $(REPORTS)/signoff_mps_top_$(ECO_VARIANT).log; \
+	for check in $(SIGNOFF_CHECKS) $(filter-out check-eco-antenna,$(ECO_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(REPORTS)/$$check.log)"; \
 	done; \
@@ -576,6 +652,49 @@ check-hier-selftest: | $(HIER_KIT)
 	  status=$$?; cat $(HIER)/selftest/ir_sum.log; \
 	  test $$status -eq 1 && grep -q "FAIL VDD: 36.60 mV summed, limit 36.0 mV" $(HIER)/selftest/ir_sum.log
 	@echo "hierarchy self-tests: each check refused its bad input"
+
+# Own checks on the ECO's top
+#
+# The checks of the hierarchy, scan, reset and latency, on the changed top
+# with the slices: flat timing over sign-off's runs of the slice and of the
+# changed top, the scan shift of its final netlist, the four-state reset and
+# latency runs of the patched RTL and testbench, the strict antenna deck on
+# its GDS, the IR sum and the channels.
+ECO_CHECKS = check-eco-flat-timing check-eco-scan check-eco-reset-x check-eco-latency check-eco-antenna \
+  check-eco-ir-sum check-eco-channels
+ECO_SIGNOFF := $(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)
+.PHONY: $(ECO_CHECKS) eco-checks
+eco-checks: $(ECO_CHECKS)
+
+check-eco-flat-timing: | $(HIER_KIT)
+	rm -rf $(HIER)/eco_runs
+	mkdir -p $(HIER)/eco_runs
+	ln -s ../../signoff/mps_slice $(HIER)/eco_runs/mps_slice
+	ln -s ../../signoff/mps_top_$(ECO_VARIANT) $(HIER)/eco_runs/mps_top
+	python3 scripts/flat_timing.py --signoff $(HIER)/eco_runs --out $(HIER)/eco_flat
+
+check-eco-scan: $(KIT)
+	$(SCAN_SIM) --top mps_top --build $(SCAN_BUILD)/mps_top_$(ECO_VARIANT) $(ECO_RESULTS)/6_final.v $(SCAN_SLICE_NETLIST)
+
+check-eco-reset-x: eco-source $(RESET_X_KIT)
+	$(RESET_X) --level top --design eco/mps_top.json
+
+check-eco-latency: eco-source
+	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=build/tb-eco tb/run_bench.sh chipbuf
+	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=build/tb-eco tb/run_bench.sh top test=workload
+	@grep -h "^FIGURE read_latency" build/tb-eco/run.test=chipbuf.log build/tb-eco/run.test=workload.log | \
+	  awk '{ print } $$3 != 4 { wrong++ } \
+	    END { if (NR != 9 || wrong) { print "LATENCY FAIL: " NR " of 9 figures, " wrong + 0 " not 4 cycles"; exit 1 } \
+	    print "read latency: 4 cycles in all 9 figures" }'
+
+check-eco-antenna:
+	scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds mps_top $(HIER)/eco_antenna
+
+check-eco-ir-sum:
+	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(ECO_SIGNOFF)/report.json
+
+check-eco-channels:
+	$(HIER_OPENROAD) -python scripts/check_channels.py $(ECO_RESULTS)/6_final.odb
 
 # Testbench self-test
 #

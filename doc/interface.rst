@@ -231,7 +231,10 @@ and 0 if they are equal. If the accumulator then reaches +``DLL_THRESHOLD``
 the finger moves one quarter chip later (q+1) and the accumulator clears; at
 -``DLL_THRESHOLD`` it moves one quarter chip earlier (q-1) and clears. A move
 beyond 0 or 1023 is not made, and the accumulator still clears. Each slot
-ends with one TRACK report.
+ends with one TRACK report. From release 1.2 on, the report of a slot whose
+move was refused gives move 2 (blocked), with the position unchanged and the
+accumulator 0. Release 1.1 reports move 0 in that case. Move 2 only appears
+with status 0.
 
 If the entry is assigned again while its slot is prefetched, running or in
 the loop, the slot's result is dropped: the table is not written and the
@@ -323,16 +326,16 @@ bits    field
 
 TRACK (type 3)
 
-======= ======================================
+======= ===============================================================
 bits    field
-======= ======================================
+======= ===============================================================
 59..54  user
 53..52  finger (entry mod 4)
 51..48  status
 47..38  position after the update
 37..33  loop accumulator after the update
-32..31  move: 0 none, 1 later, 3 earlier
-======= ======================================
+32..31  move: 0 none, 1 later, 2 blocked (from release 1.2), 3 earlier
+======= ===============================================================
 
 EVENT (type 4)
 

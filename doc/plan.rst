@@ -449,7 +449,7 @@ If several apply, 2 wins over 6, which wins over 5. A slot with an epoch
 change still waits for its four taps, because the slices run the slot to its
 end and the taps must not be taken for the next slot. A move that would
 leave 0 to 1023 is not made. The accumulator still clears, and the report's
-move field is 0.
+move field is 2 (blocked) from release 1.2 on, 0 before it.
 
 Signals between the units
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -93,14 +93,18 @@ def main():
     parser.add_argument("--level", choices=["slice", "top"], required=True)
     parser.add_argument("--netlist", type=Path, help="gate-level netlist of mps_slice instead of its RTL")
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of the RTL")
+    parser.add_argument("--design", type=Path, help="design description naming the RTL (default: the level's own)")
     parser.add_argument("--cycles", type=int, default=600, help="core cycles checked after the release")
     parser.add_argument("--kit", type=Path, default=ROOT / "build/kit/sg13g2_sram/verilog")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
-    design = json.loads((ROOT / f"designs/mps_{arguments.level}.json").read_text())
+    design_file = arguments.design or ROOT / f"designs/mps_{arguments.level}.json"
+    design = json.loads(design_file.read_text())
     label = f"{arguments.level} {'netlist' if arguments.netlist else 'RTL'}{' patched' if arguments.patch else ''}"
+    if arguments.design:
+        label += f" {arguments.design.stem}"
     out = arguments.out or ROOT / "build/resetx" / label.replace(" ", "_")
     out.mkdir(parents=True, exist_ok=True)
 
