@@ -225,7 +225,7 @@ ECO_ORFS = $(call ORFS,mps_top) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_PATCH := eco/track_blocked.patch
 ECO_SRC := build/eco/src
 ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(SOURCES_mps_top))
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-picture
 eco-source:
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -257,6 +257,11 @@ $(STAMPS)/mps_top.eco.done: $(STAMPS)/mps_top.eco.hash
 	$(OPENROAD) -python scripts/count_cells.py $(ECO_RESULTS)/6_final.odb routing 2>&1 | sed -n '/ after /,$$p' | tee $(REPORTS)/mps_top/cells_eco.txt
 	touch $@
 eco-top: $(STAMPS)/mps_top.eco.done
+
+# The layout around the ECO's cells
+eco-picture: $(STAMPS)/mps_top.eco.done
+	ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_PICTURE=$(REPORTS)/mps_top/eco_area.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_picture.tcl 2>&1 | grep "^ECO picture"
 
 # Checks
 SLICE_PLACED = $(call RESULTS,mps_slice)/3_place.odb

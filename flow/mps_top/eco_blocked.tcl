@@ -364,3 +364,16 @@ if {[check_antennas]} {
   error "ECO: antenna violation after routing"
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The change list, for the run record and the picture
+set changes [open $::env(RESULTS_DIR)/eco_changes.txt w]
+foreach cell [list $end_cell $next_cell] {
+  puts $changes "cell [$cell getName] [[$cell getMaster] getName]"
+}
+foreach name [lsort $dirty] {
+  puts $changes "net $name"
+}
+foreach name $removed_fill {
+  puts $changes "fill_removed $name"
+}
+close $changes
