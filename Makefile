@@ -664,9 +664,10 @@ check-hier-selftest: | $(HIER_KIT)
 # with the slices: flat timing over sign-off's runs of the slice and of the
 # changed top, the scan shift of its final netlist, the four-state reset and
 # latency runs of the patched RTL and testbench, the strict antenna deck on
-# its GDS, the IR sum and the channels.
-ECO_CHECKS = check-eco-flat-timing check-eco-scan check-eco-reset-x check-eco-latency check-eco-antenna \
-  check-eco-ir-sum check-eco-channels
+# its GDS, the IR sum and the channels, and the new bench run on release
+# 1.1's RTL, where it must fail.
+ECO_CHECKS = check-eco-flat-timing check-eco-scan check-eco-reset-x check-eco-latency check-eco-old-rtl \
+  check-eco-antenna check-eco-ir-sum check-eco-channels
 ECO_SIGNOFF := $(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)
 .PHONY: $(ECO_CHECKS) eco-checks
 eco-checks: $(ECO_CHECKS)
@@ -684,13 +685,24 @@ check-eco-scan: $(KIT)
 check-eco-reset-x: eco-source $(RESET_X_KIT)
 	$(RESET_X) --level top --design eco/mps_top.json
 
+# The patched copy's own run_bench.sh builds and runs inside the copy
 check-eco-latency: eco-source
-	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=build/tb-eco tb/run_bench.sh chipbuf
-	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=build/tb-eco tb/run_bench.sh top test=workload
-	@grep -h "^FIGURE read_latency" build/tb-eco/run.test=chipbuf.log build/tb-eco/run.test=workload.log | \
+	$(ECO_SRC)/tb/run_bench.sh chipbuf
+	$(ECO_SRC)/tb/run_bench.sh top test=workload
+	@grep -h "^FIGURE read_latency" $(ECO_SRC)/build/tb/run.test=chipbuf.log $(ECO_SRC)/build/tb/run.test=workload.log | \
 	  awk '{ print } $$3 != 4 { wrong++ } \
 	    END { if (NR != 9 || wrong) { print "LATENCY FAIL: " NR " of 9 figures, " wrong + 0 " not 4 cycles"; exit 1 } \
 	    print "read latency: 4 cycles in all 9 figures" }'
+
+# The new run must fail on release 1.1's mps_dll, which reports move 0 where
+# the case expects 2
+check-eco-old-rtl: eco-source
+	rm -rf build/eco/old
+	cp -r $(ECO_SRC) build/eco/old
+	cp rtl/mps_dll.sv build/eco/old/rtl/mps_dll.sv
+	build/eco/old/tb/run_bench.sh top test=blocked >build/eco/old.log 2>&1; \
+	  status=$$?; cat build/eco/old.log; \
+	  test $$status -ne 0 && grep -q "BENCH FAIL .*report [0-9a-f]* mismatch, expected [0-9a-f]*" build/eco/old.log
 
 check-eco-antenna:
 	scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds mps_top $(HIER)/eco_antenna

@@ -7,13 +7,13 @@ synth = "build/flow/results/ihp-sg13g2/mps_top/blocked/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/mps_top/blocked/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/mps_top/blocked/6_final.gds"
 
-# Release 1.1's routed top is the start; its two fill cells make room for the
-# ECO's cells
+# Release 1.1's routed top is the start. The two fill cells that the ECO
+# takes out for its cells are not listed under except: the placement
+# comparison leaves fill out, and names listed there that match no change
+# fail the check.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/mps_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_48_6044", "FILLER_49_5977"]
-reason = "fill cells that the ECO takes out to place its two cells; the rest of their sites is filled again"
 
 # Two cells, nothing moved, and the seven nets whose pins change
 [[goal]]

@@ -291,10 +291,41 @@ puts "ECO: u_dll/move_q\[1\]'s input matches the new RTL in $states states"
 
 # Placement: each new cell takes the place of the fill cell nearest to the
 # cells that it joins, in that fill's row and orientation. The rest of the
-# site is filled again.
+# site is filled again. A site under another net's Metal1 or Metal2 wire or
+# via is passed over, because the router would move that wire to reach the
+# new cell's pins (u_finger_mgr/_0540_'s Metal2 jog moved 0.96 um in trial
+# eco1).
 proc eco_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [eco_centre $move1_driver] centre_x centre_y
+set reach [expr {100 * $dbu}]
+set touched [list $later_net $later_moves_net $earlier_only_net $not_update_net $old_net]
+set wire_boxes {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || $net in $touched || [$net getWire] eq "NULL"} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] ni {Metal1 Metal2}} continue
+      if {abs([$shape xMin] - $centre_x) > $reach || abs([$shape yMin] - $centre_y) > $reach} continue
+      lappend wire_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+proc eco_site_is_free {x y width height} {
+  foreach box $::wire_boxes {
+    lassign $box xl yl xh yh
+    if {$xl < $x + $width && $xh > $x && $yl < $y + $height && $yh > $y} {
+      return 0
+    }
+  }
+  return 1
 }
 set removed_fill {}
 foreach {cell pins} [list $end_cell [list $later_net $later_moves_net] \
@@ -318,10 +349,14 @@ foreach {cell pins} [list $end_cell [list $later_net $later_moves_net] \
     if {![string match sg13g2_fill_* [$master getName]] || [$master getWidth] < [[$cell getMaster] getWidth]} continue
     set box [$inst getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best ne "" && $distance >= $best_distance} continue
+    if {[eco_site_is_free [$box xMin] [$box yMin] [[$cell getMaster] getWidth] [$box getDY]]} {
       set best $inst
       set best_distance $distance
     }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    error "ECO: no free fill site for [$cell getName] within [expr {$reach / $dbu}] um"
   }
   set location [$best getLocation]
   set orient [$best getOrient]
