@@ -258,6 +258,18 @@ $(STAMPS)/mps_top.eco.done: $(STAMPS)/mps_top.eco.hash
 	touch $@
 eco-top: $(STAMPS)/mps_top.eco.done
 
+# The worst paths through the ECO's cells at the slow corner of the
+# functional mode, on the parasitics and effective SDC of the ECO's sign-off
+# run
+ECO_PATH_CORNER = func/slow_1p08V_125C
+.PHONY: eco-paths
+eco-paths:
+	ECO_LIBS="$(PLACED_LIBS) $(call RESULTS,mps_slice)/mps_slice_slow.lib" \
+	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/parasitics/$(notdir $(ECO_PATH_CORNER)).spef \
+	  ECO_SDC=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/timing/$(ECO_PATH_CORNER)/effective.sdc ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt \
+	  $(HIER_OPENROAD) scripts/eco_paths.tcl >$(REPORTS)/mps_top/eco_paths.rpt 2>&1 || { tail -5 $(REPORTS)/mps_top/eco_paths.rpt; exit 1; }
+	grep -E "^ECO path|slack|Startpoint|Endpoint" $(REPORTS)/mps_top/eco_paths.rpt
+
 # The layout around the ECO's cells
 eco-picture: $(STAMPS)/mps_top.eco.done
 	ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_PICTURE=$(REPORTS)/mps_top/eco_area.png \
