@@ -720,7 +720,8 @@ check-eco-antenna:
 	scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds mps_top $(HIER)/eco_antenna
 
 check-eco-ir-sum:
-	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(ECO_SIGNOFF)/report.json
+	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(ECO_SIGNOFF)/report.json \
+	  --top-name mps_top_$(ECO_VARIANT)
 
 check-eco-channels:
 	$(HIER_OPENROAD) -python scripts/check_channels.py $(ECO_RESULTS)/6_final.odb

@@ -139,3 +139,43 @@ cycles in which nothing at the ports depends on it.
        reset, so the other three slices always give the value that slice 2
        should give. The scheduler's own check that the flags agree is an
        assertion, which the mutant runs leave out.
+
+Release 1.2: the blocked move
+-----------------------------
+
+Release 1.2's RTL, model, bench and case changes live in one patch,
+``eco/track_blocked.patch``, which ``make eco-source`` applies to a copy of
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco/src``. The
+checked-in files stay release 1.1's, so ``make`` still rebuilds release
+1.1. The ECO's sign-off configuration (``signoff/mps_top_blocked.toml``)
+names the copy through ``eco/mps_top.json``, which adds the bench run
+``test=blocked`` with ``+cases=build/eco/src/tests/cases/``. The bench
+reads its case files from that plusarg (``tests/cases/`` by default).
+
+The case ``blocked`` comes from the model like every other case. A search
+assigns a finger at most to position 510 and a slot moves it by one quarter
+chip, so it takes about 520 tracking slots. User 25's finger follows a
+ladder of five paths one chip apart whose windows climb 19 quarter chips at
+a time, steps from 1022 to 1023 with move 1, and is then pulled later twice
+more. User 26's finger walks from 2 to 0, the last step with move 3, and is
+pulled earlier twice more. The run compares every report with the model's
+and then checks the log itself. It asks for at least one move 2 at 1023 and
+one at 0, each with the accumulator 0 and the position of that finger's
+previous report, and for an ordinary step onto the end of the range. The
+TRACK checker of every run accepts move 2 only with status 0, accumulator 0
+and position 0 or 1023.
+
+The run is about 290,000 core cycles and took 5 to 14 s in Verilator, so
+the whole bench takes 29 to 35 s against sign-off's 40 s.
+
+``make check-eco-old-rtl`` runs the new test on release 1.1's ``mps_dll``
+in a second copy, and it must fail. It fails at user 25's first refused
+move, which release 1.1 reports as move 0::
+
+    test=blocked                 8.73 s  BENCH FAIL at cycle 286377: report 3640ffc000000000 mismatch, expected 3640ffc100000000
+
+On the patched RTL every run passes, and sign-off's gatesim runs the whole
+bench on the resynthesized netlist and on the ECO's final netlist (run
+``blk2``). Sign-off's mutant draw on the patched RTL is the same 53 mutants
+as release 1.1's, with the same verdicts. None of them lies on the two
+changed lines, so no mutant of the change was drawn.

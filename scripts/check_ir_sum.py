@@ -61,13 +61,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", default="build/signoff/mps_slice/report.json")
     parser.add_argument("--top", default="build/signoff/mps_top/report.json")
+    parser.add_argument("--top-name", default="mps_top", help="the top's sign-off configuration (mps_top_blocked for the ECO's top)")
     parser.add_argument("--limit", type=float, default=3.0, help="percent of the supply on each rail")
     args = parser.parse_args()
 
     levels = {"mps_slice": Path(args.slice), "mps_top": Path(args.top)}
+    names = {"mps_slice": "mps_slice", "mps_top": args.top_name}
     figures, failures = {}, []
     for level, path in levels.items():
-        found, reason = drops(path, level)
+        found, reason = drops(path, names[level])
         if found is None:
             failures.append(reason)
         else:
