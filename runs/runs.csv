@@ -54,5 +54,5 @@ rel13,2026-12-26,mps_top,GDS and sign-off (rebuild of rel10 from commit 6866c97 
 blk1,2026-12-26,mps_top,release 1.2 ECO on rel13's top; sign-off stopped after frozen failed (8 nets rerouted; fill names under except match no change),not read,not read,not read,not read,0,not counted,not read,eco_blocked.rst
 blk2,2026-12-26,mps_top,release 1.2 ECO on rel13's top (commit 9790594's flow); SIGNOFF PASS on signoff/mps_top_blocked.toml with frozen and goals (DRC 4903 s),+0.757,0,+0.033,0,0,not counted,474605,eco_blocked.rst
 rel14,2026-12-26,mps_slice,GDS and sign-off (release 1.2 build from a fresh clone of 9790594); SIGNOFF PASS,+0.415,0,+0.031,0,0,not counted,651918,release.rst
-rel14,2026-12-26,mps_top,GDS and sign-off (release 1.1's top in the release 1.2 build); SIGNOFF PASS (DRC 4500 s); own checks under way when recorded,+0.757,0,+0.033,0,0,not counted,474587,release.rst
-rel14,2026-12-26,mps_top_blocked,ECO and sign-off (release 1.2's top); SIGNOFF PASS with frozen and goals (DRC 4468 s); own checks under way when recorded,+0.757,0,+0.033,0,0,not counted,474605,release.rst
+rel14,2026-12-26,mps_top,GDS and sign-off (release 1.1's top in the release 1.2 build); SIGNOFF PASS (DRC 4500 s); run stopped at 21:35 UTC during the own checks (those that ended passed),+0.757,0,+0.033,0,0,not counted,474587,release.rst
+rel14,2026-12-26,mps_top_blocked,ECO and sign-off (release 1.2's top); SIGNOFF PASS with frozen and goals (DRC 4468 s); run stopped before its own checks ran,+0.757,0,+0.033,0,0,not counted,474605,release.rst
