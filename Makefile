@@ -511,6 +511,29 @@ signoff: views-mps_slice
 	$(MAKE) --no-print-directory stage-digits >$(REPORTS)/stage-digits.log 2>&1 || failed="$$failed stage-digits"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# Release runs
+#
+# signoff's release bars on every configuration, each in a folder of its own,
+# once make signoff has built and recorded them. A release run compares the
+# figures with runs/signoff.csv, which signoff writes only in a run of its own
+# (--record), so the two cannot be one run. The tops' runs read the slice's
+# report from make signoff's run, and all three can run beside make
+# signoff's own checks.
+SIGNOFF_CONFIGS = mps_slice mps_top mps_top_$(ECO_VARIANT)
+RELEASE_ARGS ?= -j 4
+.PHONY: release-runs
+release-runs:
+	@mkdir -p build/signoff-release; failed=""; pids=""; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$name.toml --release $(RELEASE_ARGS) --out build/signoff-release/$$name \
+	    >$(REPORTS)/release_$$name.log 2>&1 & pids="$$pids $$!:$$name"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job%%:*} || failed="$$failed $${job#*:}"; \
+	  echo "release $${job#*:}: $$(tail -1 $(REPORTS)/release_$${job#*:}.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make release-runs: failed:$$failed"; exit 1; fi
+
 # SHA-1 of every stage database and view of both levels, and of the tools;
 # make stage-digits DIGITS_COMPARE=runs/digits/RUN.txt compares a build with a
 # recorded one, stage by stage
