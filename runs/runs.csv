@@ -56,3 +56,6 @@ blk2,2026-12-26,mps_top,release 1.2 ECO on rel13's top (commit 9790594's flow); 
 rel14,2026-12-26,mps_slice,GDS and sign-off (release 1.2 build from a fresh clone of 9790594); SIGNOFF PASS,+0.415,0,+0.031,0,0,not counted,651918,release.rst
 rel14,2026-12-26,mps_top,GDS and sign-off (release 1.1's top in the release 1.2 build); SIGNOFF PASS (DRC 4500 s); run stopped at 21:35 UTC during the own checks (those that ended passed),+0.757,0,+0.033,0,0,not counted,474587,release.rst
 rel14,2026-12-26,mps_top_blocked,ECO and sign-off (release 1.2's top); SIGNOFF PASS with frozen and goals (DRC 4468 s); run stopped before its own checks ran,+0.757,0,+0.033,0,0,not counted,474605,release.rst
+rel15,2026-12-26,mps_slice,GDS and signoff run --release (fresh clone of 3c92a5d; make signoff stopped once and resumed from its stamps; no record written); SIGNOFF PASS with record compared (DRC 735 s),+0.415,0,+0.031,0,0,not counted,651918,release.rst
+rel15,2026-12-26,mps_top,GDS and signoff run --release (release 1.1's top in the same build); SIGNOFF PASS with record compared (DRC 1605 s); own checks pass,+0.757,0,+0.033,0,0,not counted,474587,release.rst
+rel15,2026-12-26,mps_top_blocked,ECO and signoff run --release (release 1.2's top in the same build); SIGNOFF PASS with frozen goals and record compared (DRC 1779 s); own checks pass,+0.757,0,+0.033,0,0,not counted,474605,release.rst
