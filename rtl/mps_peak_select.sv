@@ -3,7 +3,9 @@
 // list in order, taking every entry that no earlier taken entry masks, and
 // finally writes zeros over the taken peaks' masks so that the next scan skips
 // them. A full list always yields at least two peaks, so eight rounds give the
-// exact greedy result, and the schedule is the same whatever the data.
+// exact greedy result, and the schedule is the same whatever the data. A
+// record of a search that the scheduler has retired for an epoch change
+// (prof_lost) is released at once, with no PEAK report and no result.
 module mps_peak_select
   import mps_pkg::*;
 (
@@ -19,6 +21,7 @@ module mps_peak_select
   input  logic [15:0] prof_number,
   input  logic [3:0]  prof_passes,
   input  logic        prof_error,
+  input  logic        prof_lost,
   output logic        prof_release,
 
   output logic        cp_req,
@@ -166,7 +169,9 @@ module mps_peak_select
           issue_count_q <= '0;
           return_count_q <= '0;
           if (prof_valid) begin
-            if (prof_error) begin
+            if (prof_lost) begin
+              prof_release <= 1'b1;
+            end else if (prof_error) begin
               state_q <= RESULT;
               prof_release <= 1'b1;
             end else begin

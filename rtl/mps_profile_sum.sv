@@ -6,6 +6,9 @@
 // stream write always takes it first because the slices cannot be stalled.
 // The record goes to peak selection a fixed time after the stream's first
 // bin, so that the DONE report keeps a fixed delay from the last pass.
+// rd_begun tells the scheduler that a stream's first bin has arrived; a
+// stream that the scheduler marks lost (rd_lost) before then is still
+// written, and its record carries the mark (prof_lost).
 module mps_profile_sum
   import mps_pkg::*;
 (
@@ -21,6 +24,8 @@ module mps_profile_sum
   input  logic [3:0]   rd_passes,
   output logic         rd_free,
   output logic         rd_done,
+  output logic         rd_begun,
+  input  logic         rd_lost,
 
   output logic         prof_valid,
   input  logic         prof_take,
@@ -29,6 +34,7 @@ module mps_profile_sum
   output logic [15:0]  prof_number,
   output logic [3:0]   prof_passes,
   output logic         prof_error,
+  output logic         prof_lost,
   input  logic         prof_release,
 
   input  logic         cp_req,
@@ -45,6 +51,7 @@ module mps_profile_sum
   logic       write_half_q;
   logic [7:0] bin_count_q;
   logic       lockstep_error_q;
+  logic       stream_lost_q;
   logic       stream_bin;
   logic       stream_last;
 
@@ -96,16 +103,22 @@ module mps_profile_sum
       write_half_q <= 1'b0;
       bin_count_q <= '0;
       lockstep_error_q <= 1'b0;
+      stream_lost_q <= 1'b0;
       rd_done <= 1'b0;
+      rd_begun <= 1'b0;
     end else begin
       rd_done <= stream_last;
+      rd_begun <= stream_bin && (bin_count_q == 8'd0);
       if (rd_start) begin
         stream_active_q <= 1'b1;
         stream_half_q <= write_half_q;
         write_half_q <= !write_half_q;
         bin_count_q <= '0;
         lockstep_error_q <= 1'b0;
+        stream_lost_q <= 1'b0;
       end else begin
+        if (rd_lost)
+          stream_lost_q <= 1'b1;
         if (stream_bin)
           bin_count_q <= bin_count_q + 8'd1;
         if (stream_last)
@@ -215,6 +228,7 @@ module mps_profile_sum
     if (!rst_n) begin
       prof_valid <= 1'b0;
       prof_error <= 1'b0;
+      prof_lost <= 1'b0;
       record_half_q <= 1'b0;
       release_half_q <= 1'b0;
       half_busy_q <= '0;
@@ -222,6 +236,7 @@ module mps_profile_sum
       if (sum_last_q) begin
         prof_valid <= 1'b1;
         prof_error <= lockstep_error_q;
+        prof_lost <= stream_lost_q;
         record_half_q <= stream_half_q;
       end else if (prof_take) begin
         prof_valid <= 1'b0;

@@ -3,8 +3,9 @@
 // answers have settled, and then started on all four slices in the same cycle once every slice reports the
 // window present and is ready, or retired when a window is lost or the wait times out. Passes of the oldest
 // search have priority, and after each pass one permitted tracking slot may go first, chosen round robin
-// over the 256 tracking permissions. The scheduler also follows the sample epoch of slice 0 and issues the
-// profile read-out of every search whose last pass has started.
+// over the 256 tracking permissions. The scheduler also keeps the block's sample epoch, which is slice 0's
+// count alone, and issues the profile read-out of every search whose last pass has started. A search whose
+// read-out has not begun when the epoch changes is retired here with DONE status 2.
 module mps_scheduler
   import mps_pkg::*;
 (
@@ -14,7 +15,7 @@ module mps_scheduler
   // slice status, slice a in the a-th field
   input  logic [3:0]  sts_ready,
   input  logic [7:0]  sts_window,
-  input  logic [15:0] sts_epoch,
+  input  logic [3:0]  sts_epoch,   // slice 0's count only
 
   // slice control, common to the four slices
   output logic        ctl_start,
@@ -58,6 +59,8 @@ module mps_scheduler
   output logic [3:0]  rd_passes,
   input  logic        rd_free,
   input  logic        rd_done,
+  input  logic        rd_begun,
+  output logic        rd_lost,
 
   // finger lookup
   output logic        fq_req,
@@ -90,7 +93,7 @@ module mps_scheduler
   // slice status registers
   logic [3:0]  status_ready;
   logic [7:0]  status_window;
-  logic [15:0] status_epoch;
+  logic [3:0]  status_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,16 +110,16 @@ module mps_scheduler
   logic ready_all;
   logic present_all;
   logic lost_any;
-  logic epochs_agree;
 
+  // The four window answers come from four synchronized copies of one chip count and running flag.
+  // They follow the same sample-domain values and differ for a cycle at most, and a slot waits for
+  // all four present, so a difference only delays a start.
   always_comb begin
     present_all = 1'b1;
     lost_any = 1'b0;
-    epochs_agree = 1'b1;
     for (int a = 0; a < 4; a++) begin
       present_all = present_all & (status_window[2*a +: 2] == 2'd1);
       lost_any = lost_any | (status_window[2*a +: 2] == 2'd2);
-      epochs_agree = epochs_agree & (status_epoch[4*a +: 4] == epoch);
     end
   end
 
@@ -130,7 +133,9 @@ module mps_scheduler
   end
 `endif
 
-  // sample epoch of slice 0
+  // Sample epoch: slice 0's count is the block's. The other slices count the same resets through
+  // synchronizers of their own, which can resolve a reset near a core reset's release or a short
+  // running pulse differently, so their counts are not read.
   logic [3:0] epoch_reported;
   logic       event_due;
 
@@ -139,8 +144,8 @@ module mps_scheduler
       epoch <= '0;
       epoch_change <= 1'b0;
     end else begin
-      epoch <= status_epoch[3:0];
-      epoch_change <= status_epoch[3:0] != epoch;
+      epoch <= status_epoch;
+      epoch_change <= status_epoch != epoch;
     end
   end
 
@@ -170,6 +175,8 @@ module mps_scheduler
   logic        readout_half;
   logic        readout_busy;
   logic        readout_busy_half;
+  logic        stream_open;
+  logic        lost_due;
   logic        track_turn;
   logic [7:0]  turn_timer;
   logic [1:0]  track_guard;
@@ -201,11 +208,13 @@ module mps_scheduler
   // The head is not looked at in the cycle of its pop, because the decoder advances one cycle later.
   assign head_present = sq_valid & ~sq_pop;
   assign head_stale = head_present & (sq_epoch != epoch);
+  // A last pass waits while the search before it has not begun its read-out or is still to be
+  // reported lost, so that rd_user and rd_number name that search until then.
   assign pass_ready = head_present & ~head_stale &
                       ((pass_count != 4'd0) | ~half_busy[next_half]) &
-                      ((pass_count != LAST_PASS) | ~readout_valid);
+                      ((pass_count != LAST_PASS) | ~(readout_valid | stream_open | lost_due));
 
-  assign report_free = ~sch_rpt_valid & ~event_due;
+  assign report_free = ~sch_rpt_valid & ~event_due & ~lost_due;
 
   // The result path lowers trk_free one cycle after trk_start, so it is ignored for three cycles.
   assign candidate_trusted = ~recent_permit_event[0] & ~recent_permit_event[1];
@@ -252,7 +261,7 @@ module mps_scheduler
 
   assign abort = ((slot_state == SLOT_PRESENT) || (slot_state == SLOT_WAIT)) &
                  (slot_track ? track_cancel : ~head_present | head_stale);
-  assign waiting = ~present_all | ~epochs_agree;
+  assign waiting = ~present_all;
   assign timed_out = wait_count >= cfg_wait_timeout;
   assign retire_status = lost_any ? ST_LOST : ST_TIMEOUT;
 
@@ -409,11 +418,24 @@ module mps_scheduler
   end
 
   // search progress, profile halves and read-out
+  //
+  // A search whose last pass has started is open until the first bin of its read-out reaches the
+  // combined profile (rd_begun): its last pass may not have run yet, and the writer of a new epoch
+  // starts again at buffer address 0. An epoch change while it is open loses it. If its read-out
+  // has not been issued, it is dropped and frees its half. If it has been issued, rd_lost marks the
+  // stream, whose record peak selection then releases without a PEAK or a result. Either way the
+  // scheduler reports its DONE with status 2 after the EVENT and before the queued searches.
   logic retire_search;
   logic readout_issue;
+  logic lose_waiting;
+  logic lose_stream;
+  logic retire_lost;
 
   assign retire_search = retire_stale | retire_pass;
-  assign readout_issue = readout_valid & ~readout_busy & rd_free;
+  assign readout_issue = readout_valid & ~readout_busy & rd_free & ~epoch_change;
+  assign lose_waiting = epoch_change & readout_valid;
+  assign lose_stream = epoch_change & stream_open & ~rd_begun;
+  assign retire_lost = lost_due & ~sch_rpt_valid & ~event_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -426,6 +448,9 @@ module mps_scheduler
       readout_half <= 1'b0;
       readout_busy <= 1'b0;
       readout_busy_half <= 1'b0;
+      stream_open <= 1'b0;
+      lost_due <= 1'b0;
+      rd_lost <= 1'b0;
       rd_user <= '0;
       rd_number <= '0;
       ctl_readout <= 1'b0;
@@ -436,6 +461,7 @@ module mps_scheduler
       sq_pop <= 1'b0;
       ctl_readout <= 1'b0;
       rd_start <= 1'b0;
+      rd_lost <= lose_stream;
 
       if (start_pass) begin
         search_half <= ctl_half;
@@ -469,9 +495,23 @@ module mps_scheduler
         readout_valid <= 1'b0;
         readout_busy <= 1'b1;
         readout_busy_half <= readout_half;
+        stream_open <= 1'b1;
         ctl_readout <= 1'b1;
         rd_start <= 1'b1;
       end
+
+      if (rd_begun | lose_stream)
+        stream_open <= 1'b0;
+
+      if (lose_waiting) begin
+        readout_valid <= 1'b0;
+        half_busy[readout_half] <= 1'b0;
+      end
+
+      if (lose_waiting | lose_stream)
+        lost_due <= 1'b1;
+      else if (retire_lost)
+        lost_due <= 1'b0;
 
       if (rd_done) begin
         readout_busy <= 1'b0;
@@ -594,8 +634,9 @@ module mps_scheduler
     end
   end
 
-  // report register: the epoch event goes first, then retirements
+  // report register: the epoch event goes first, then the lost read-out's DONE, then retirements
   logic [63:0] done_word;
+  logic [63:0] lost_word;
   logic [63:0] track_word;
   logic [63:0] event_word;
   logic [3:0]  done_status;
@@ -604,6 +645,7 @@ module mps_scheduler
   assign done_word = {RPT_DONE, sq_user, done_status, 5'd0, pass_count, 25'd0, sq_number};
   assign track_word = {RPT_TRACK, track_entry[7:2], track_entry[1:0], retire_status, track_pos, 5'd0,
                        2'd0, 31'd0};
+  assign lost_word = {RPT_DONE, rd_user, ST_EPOCH, 5'd0, 4'(PASSES), 25'd0, rd_number};
   assign event_word = {RPT_EVENT, 4'd1, epoch_reported + 4'd1, 52'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -619,6 +661,9 @@ module mps_scheduler
         sch_rpt_valid <= 1'b1;
         sch_rpt_data <= event_word;
         epoch_reported <= epoch_reported + 4'd1;
+      end else if (retire_lost) begin
+        sch_rpt_valid <= 1'b1;
+        sch_rpt_data <= lost_word;
       end else if (retire_search) begin
         sch_rpt_valid <= 1'b1;
         sch_rpt_data <= done_word;

@@ -99,7 +99,11 @@ module mps_top (
   logic [143:0] slice_tap;
   logic [3:0]   sts_ready;
   logic [7:0]   sts_window;
+  // Every slice counts sample epochs, but only slice 0's count is read: it is the block's
+  // epoch (mps_scheduler). The others stay on this net for the reset checks.
+  // verilator lint_off UNUSEDSIGNAL
   logic [15:0]  sts_epoch;
+  // verilator lint_on UNUSEDSIGNAL
 
   mps_slice u_slice0 (
     .clk_core         (clk_core),
@@ -259,6 +263,8 @@ module mps_top (
   logic [3:0]  rd_passes;
   logic        rd_free;
   logic        rd_done;
+  logic        rd_begun;
+  logic        rd_lost;
   logic        fq_req;
   logic [7:0]  fq_entry;
   logic        fq_ack;
@@ -340,7 +346,7 @@ module mps_top (
     .rst_n            (rst_n),
     .sts_ready        (sts_ready),
     .sts_window       (sts_window),
-    .sts_epoch        (sts_epoch),
+    .sts_epoch        (sts_epoch[3:0]),
     .ctl_start        (ctl_start),
     .ctl_track        (ctl_track),
     .ctl_last         (ctl_last),
@@ -373,6 +379,8 @@ module mps_top (
     .rd_passes        (rd_passes),
     .rd_free          (rd_free),
     .rd_done          (rd_done),
+    .rd_begun         (rd_begun),
+    .rd_lost          (rd_lost),
     .fq_req           (fq_req),
     .fq_entry         (fq_entry),
     .fq_ack           (fq_ack),
@@ -398,6 +406,7 @@ module mps_top (
   logic [15:0] prof_number;
   logic [3:0]  prof_passes;
   logic        prof_error;
+  logic        prof_lost;
   logic        prof_release;
   logic        cp_req;
   logic        cp_wr;
@@ -437,6 +446,8 @@ module mps_top (
     .rd_passes     (rd_passes),
     .rd_free       (rd_free),
     .rd_done       (rd_done),
+    .rd_begun      (rd_begun),
+    .rd_lost       (rd_lost),
     .prof_valid    (prof_valid),
     .prof_take     (prof_take),
     .prof_half     (prof_half),
@@ -444,6 +455,7 @@ module mps_top (
     .prof_number   (prof_number),
     .prof_passes   (prof_passes),
     .prof_error    (prof_error),
+    .prof_lost     (prof_lost),
     .prof_release  (prof_release),
     .cp_req        (cp_req),
     .cp_wr         (cp_wr),
@@ -464,6 +476,7 @@ module mps_top (
     .prof_number       (prof_number),
     .prof_passes       (prof_passes),
     .prof_error        (prof_error),
+    .prof_lost         (prof_lost),
     .prof_release      (prof_release),
     .cp_req            (cp_req),
     .cp_wr             (cp_wr),
