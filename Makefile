@@ -31,7 +31,7 @@ SOURCES_mps_top ?= $(filter-out $(filter-out $(SHARED_FILES),$(call design_files
 TOP_FILES := $(SOURCES_mps_top)
 COMMON_TCL = flow/common/scan_replace.tcl flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/tapcell.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 
-.PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top eco-top \
+.PHONY: all tech synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-memories check-memories-selftest check-slice-flow check-top-flow check-floorplan check-floorplan-selftest \
   signoff-early signoff views views-mps_slice views-mps_top cell-table lint ci clean FORCE
 all: place-slice
@@ -211,70 +211,6 @@ grt-top: $(STAMPS)/mps_top.grt.done
 route-top: $(STAMPS)/mps_top.route.done
 final-top: $(STAMPS)/mps_top.final.done
 
-# Release 1.2 ECO
-#
-# The blocked move of the TRACK report, made by flow/mps_top/eco_blocked.tcl
-# on release 1.1's routed top, in the flow variant "blocked". Release 1.1's
-# stages and their inputs are left as they are.
-ECO_VARIANT := blocked
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/mps_top/$(ECO_VARIANT)
-ECO_ORFS = $(call ORFS,mps_top) FLOW_VARIANT=$(ECO_VARIANT)
-
-# The RTL, model, testbench and case changes are one patch, applied to a copy
-# under build/eco/src; nothing in place changes
-ECO_PATCH := eco/track_blocked.patch
-ECO_SRC := build/eco/src
-ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(SOURCES_mps_top))
-.PHONY: eco-source eco-synth eco-picture
-eco-source:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
-	@echo "$(ECO_PATCH) applied to $(ECO_SRC)"
-
-# The patched RTL synthesized as release 1.1's top was; sign-off proves the
-# ECO's netlist against it
-SETTINGS_ecosynth = $(SETTINGS_synth)
-INPUTS_mps_top.ecosynth = $(ECO_SOURCES) eco/mps_top.json constraints/mps_top.sdc $(KIT) $(STAMPS)/mps_slice.abstract.hash \
-  flow/mps_top/synth_canonicalize.tcl
-$(STAMPS)/mps_top.ecosynth.hash: $(STAMPS)/mps_slice.abstract.done eco-source
-$(STAMPS)/mps_top.ecosynth.done: $(STAMPS)/mps_top.ecosynth.hash
-	$(ECO_ORFS) SOURCES="$(ECO_SOURCES)" do-yosys-canonicalize do-yosys do-1_synth
-	touch $@
-eco-synth: $(STAMPS)/mps_top.ecosynth.done
-SETTINGS_eco = FILL_CELLS FASTROUTE_TCL
-INPUTS_mps_top.eco = $(call RESULTS,mps_top)/6_final.odb $(call RESULTS,mps_top)/6_final.sdc flow/mps_top/eco_blocked.tcl \
-  flow/common/cut_spacing.tcl
-$(STAMPS)/mps_top.eco.hash: $(STAMPS)/mps_top.final.done
-$(STAMPS)/mps_top.eco.done: $(STAMPS)/mps_top.eco.hash
-	mkdir -p $(ECO_RESULTS)
-	cp $(call RESULTS,mps_top)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(call RESULTS,mps_top)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mps_top/eco_blocked.tcl RUN_LOG_NAME_STEM=6_1_eco_blocked \
-	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc
-	$(ECO_ORFS) do-6_report elapsed do-gds
-	$(OPENROAD) -python scripts/count_cells.py $(ECO_RESULTS)/6_final.odb routing 2>&1 | sed -n '/ after /,$$p' | tee $(REPORTS)/mps_top/cells_eco.txt
-	touch $@
-eco-top: $(STAMPS)/mps_top.eco.done
-
-# The worst paths through the ECO's cells at the slow corner of the
-# functional mode, on the parasitics and effective SDC of the ECO's sign-off
-# run
-ECO_PATH_CORNER = func/slow_1p08V_125C
-.PHONY: eco-paths
-eco-paths:
-	ECO_LIBS="$(PLACED_LIBS) $(call RESULTS,mps_slice)/mps_slice_slow.lib" \
-	  ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/parasitics/$(notdir $(ECO_PATH_CORNER)).spef \
-	  ECO_SDC=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/timing/$(ECO_PATH_CORNER)/effective.sdc ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt \
-	  $(HIER_OPENROAD) scripts/eco_paths.tcl >$(REPORTS)/mps_top/eco_paths.rpt 2>&1 || { tail -5 $(REPORTS)/mps_top/eco_paths.rpt; exit 1; }
-	grep -E "^ECO path|slack|Startpoint|Endpoint" $(REPORTS)/mps_top/eco_paths.rpt
-
-# The layout around the ECO's cells
-eco-picture: $(STAMPS)/mps_top.eco.done
-	ECO_DB=$(ECO_RESULTS)/6_final.odb ECO_CHANGES=$(ECO_RESULTS)/eco_changes.txt ECO_PICTURE=$(REPORTS)/mps_top/eco_area.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_picture.tcl 2>&1 | grep "^ECO picture"
-
 # Checks
 SLICE_PLACED = $(call RESULTS,mps_slice)/3_place.odb
 
@@ -411,19 +347,6 @@ views-mps_top: $(STAMPS)/mps_top.abstract.done
 views: views-mps_slice views-mps_top
 	ls -l $(HANDOFF)/*
 
-# Views of the ECO's top, under build/handoff/mps_top-blocked
-SETTINGS_ecoabstract = $(SETTINGS_abstract)
-INPUTS_mps_top.ecoabstract = $(ECO_RESULTS)/6_final.odb constraints/mps_top.sdc flow/common/abstract.tcl \
-  flow/common/corner_spef.tcl flow/common/eco_spef.tcl flow/common/view_calibrate.tcl scripts/abstract_antenna.py $(STAMPS)/mps_slice.abstract.hash
-$(STAMPS)/mps_top.ecoabstract.hash: $(STAMPS)/mps_top.eco.done
-$(STAMPS)/mps_top.ecoabstract.done: $(STAMPS)/mps_top.ecoabstract.hash
-	$(call level_abstract,mps_top,6_final,func shift,SLICE_VIEW_MODE=$$mode VIEW_CALIBRATE=1,$(ECO_VARIANT))
-	touch $@
-.PHONY: views-eco
-views-eco: $(STAMPS)/mps_top.ecoabstract.done
-	$(call level_views,mps_top,$(ECO_VARIANT))
-	ls -l $(HANDOFF)/mps_top-$(ECO_VARIANT)
-
 # Integration trial
 #
 # The top's views as a chip team reads them: the top as a macro in an empty
@@ -431,14 +354,10 @@ views-eco: $(STAMPS)/mps_top.ecoabstract.done
 # in each mode and corner, beside the top's own sign-off figures. It fails
 # when any port group reads more than 0.02 ns above sign-off, or is timed by
 # the views where sign-off's report gives no figure.
-# make integration-trial-eco does the same on the ECO's top.
 TRIAL := build/integration
 TRIAL_SIGNOFF ?= $(SIGNOFF_RUNS)/mps_top/timing
 TRIAL_VIEWS ?= $(HANDOFF)/mps_top
-.PHONY: integration-trial integration-trial-eco integration-trial-run
-integration-trial-eco: views-mps_slice views-eco
-	$(MAKE) --no-print-directory integration-trial-run TRIAL=build/integration-eco TRIAL_VIEWS=$(HANDOFF)/mps_top-$(ECO_VARIANT) \
-	  TRIAL_SIGNOFF=$(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)/timing
+.PHONY: integration-trial integration-trial-run
 integration-trial: views
 	$(MAKE) --no-print-directory integration-trial-run
 integration-trial-run:
@@ -469,13 +388,12 @@ cell-table:
 
 # Sign-off
 #
-# Both levels to GDS and views, the release 1.2 ECO on the top, the signoff
-# command on the slice, on release 1.1's top and on the ECO's top (the tops'
-# runs read the slice's report, so they start once the slice's run has ended),
-# then the project's own checks. The slice's signoff run and its klayout antenna
-# run start as soon as the slice's views are written and run beside the top's
-# flow; the top's antenna run starts once the top's GDS is written. Every step
-# runs; make fails at the end if any failed.
+# Both levels to GDS and views, the signoff command on the slice and on the
+# top (the top's run reads the slice's report, so it starts once the slice's
+# run has ended), then the project's own checks. The slice's signoff run and
+# its klayout antenna run start as soon as the slice's views are written and
+# run beside the top's flow; the top's antenna run starts once the top's GDS
+# is written. Every step runs; make fails at the end if any failed.
 SIGNOFF_CHECKS = check-memories check-memories-selftest check-scan-slice check-scan-top check-scan-selftest \
   check-reset-x check-reset-x-selftest check-reset-x-netlist check-flat-timing check-utilization check-channels \
   check-ir-sum check-hier-selftest check-antenna-selftest check-antenna-inner check-antenna-inner-selftest \
@@ -489,18 +407,11 @@ signoff: views-mps_slice
 	$(MAKE) --no-print-directory views-mps_top >$(REPORTS)/views-mps_top.log 2>&1 || failed="$$failed views-mps_top"; \
 	echo "views-mps_top: $$(tail -1 $(REPORTS)/views-mps_top.log)"; \
 	$(MAKE) --no-print-directory check-antenna-top >$(REPORTS)/check-antenna-top.log 2>&1 & pids="$$pids $$!:check-antenna-top"; \
-	$(MAKE) --no-print-directory eco-synth views-eco >$(REPORTS)/views-eco.log 2>&1 || failed="$$failed views-eco"; \
-	echo "views-eco: $$(tail -1 $(REPORTS)/views-eco.log)"; \
-	$(MAKE) --no-print-directory check-eco-antenna >$(REPORTS)/check-eco-antenna.log 2>&1 & pids="$$pids $$!:check-eco-antenna"; \
 	wait $$slice || failed="$$failed signoff:mps_slice"; \
 	tail -1 $(REPORTS)/signoff_mps_slice.log; \
-	signoff run signoff/mps_top.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top.log 2>&1 & top=$$!; \
-	signoff run signoff/mps_top_$(ECO_VARIANT).toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top_$(ECO_VARIANT).log 2>&1 & eco=$$!; \
-	wait $$top || failed="$$failed signoff:mps_top"; \
+	signoff run signoff/mps_top.toml $(SIGNOFF_ARGS) >$(REPORTS)/signoff_mps_top.log 2>&1 || failed="$$failed signoff:mps_top"; \
 	tail -1 $(REPORTS)/signoff_mps_top.log; \
-	wait $$eco || failed="$$failed signoff:mps_top_$(ECO_VARIANT)"; \
-	tail -1 $(REPORTS)/signoff_mps_top_$(ECO_VARIANT).log; \
-	for check in $(SIGNOFF_CHECKS) $(filter-out check-eco-antenna,$(ECO_CHECKS)); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check >$(REPORTS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(REPORTS)/$$check.log)"; \
 	done; \
@@ -516,10 +427,10 @@ signoff: views-mps_slice
 # signoff's release bars on every configuration, each in a folder of its own,
 # once make signoff has built and recorded them. A release run compares the
 # figures with runs/signoff.csv, which signoff writes only in a run of its own
-# (--record), so the two cannot be one run. The tops' runs read the slice's
-# report from make signoff's run, and all three can run beside make
+# (--record), so the two cannot be one run. The top's run reads the slice's
+# report from make signoff's run, and both can run beside make
 # signoff's own checks.
-SIGNOFF_CONFIGS = mps_slice mps_top mps_top_$(ECO_VARIANT)
+SIGNOFF_CONFIGS = mps_slice mps_top
 RELEASE_ARGS ?= -j 4
 .PHONY: release-runs
 release-runs:
@@ -692,62 +603,6 @@ check-hier-selftest: | $(HIER_KIT)
 	  status=$$?; cat $(HIER)/selftest/ir_sum.log; \
 	  test $$status -eq 1 && grep -q "FAIL VDD: 36.60 mV summed, limit 36.0 mV" $(HIER)/selftest/ir_sum.log
 	@echo "hierarchy self-tests: each check refused its bad input"
-
-# Own checks on the ECO's top
-#
-# The checks of the hierarchy, scan, reset and latency, on the changed top
-# with the slices: flat timing over sign-off's runs of the slice and of the
-# changed top, the scan shift of its final netlist, the four-state reset and
-# latency runs of the patched RTL and testbench, the strict antenna deck on
-# its GDS, the IR sum and the channels, and the new bench run on release
-# 1.1's RTL, where it must fail.
-ECO_CHECKS = check-eco-flat-timing check-eco-scan check-eco-reset-x check-eco-latency check-eco-old-rtl \
-  check-eco-antenna check-eco-ir-sum check-eco-channels
-ECO_SIGNOFF := $(SIGNOFF_RUNS)/mps_top_$(ECO_VARIANT)
-.PHONY: $(ECO_CHECKS) eco-checks
-eco-checks: $(ECO_CHECKS)
-
-check-eco-flat-timing: | $(HIER_KIT)
-	rm -rf $(HIER)/eco_runs
-	mkdir -p $(HIER)/eco_runs
-	ln -s ../../signoff/mps_slice $(HIER)/eco_runs/mps_slice
-	ln -s ../../signoff/mps_top_$(ECO_VARIANT) $(HIER)/eco_runs/mps_top
-	python3 scripts/flat_timing.py --signoff $(HIER)/eco_runs --out $(HIER)/eco_flat
-
-check-eco-scan: $(KIT)
-	$(SCAN_SIM) --top mps_top --build $(SCAN_BUILD)/mps_top_$(ECO_VARIANT) $(ECO_RESULTS)/6_final.v $(SCAN_SLICE_NETLIST)
-
-check-eco-reset-x: eco-source $(RESET_X_KIT)
-	$(RESET_X) --level top --design eco/mps_top.json
-
-# The patched copy's own run_bench.sh builds and runs inside the copy
-check-eco-latency: eco-source
-	$(ECO_SRC)/tb/run_bench.sh chipbuf
-	$(ECO_SRC)/tb/run_bench.sh top test=workload
-	@grep -h "^FIGURE read_latency" $(ECO_SRC)/build/tb/run.test=chipbuf.log $(ECO_SRC)/build/tb/run.test=workload.log | \
-	  awk '{ print } $$3 != 4 { wrong++ } \
-	    END { if (NR != 9 || wrong) { print "LATENCY FAIL: " NR " of 9 figures, " wrong + 0 " not 4 cycles"; exit 1 } \
-	    print "read latency: 4 cycles in all 9 figures" }'
-
-# The new run must fail on release 1.1's mps_dll, which reports move 0 where
-# the case expects 2
-check-eco-old-rtl: eco-source
-	rm -rf build/eco/old
-	cp -r $(ECO_SRC) build/eco/old
-	cp rtl/mps_dll.sv build/eco/old/rtl/mps_dll.sv
-	build/eco/old/tb/run_bench.sh top test=blocked >build/eco/old.log 2>&1; \
-	  status=$$?; cat build/eco/old.log; \
-	  test $$status -ne 0 && grep -q "BENCH FAIL .*report [0-9a-f]* mismatch, expected [0-9a-f]*" build/eco/old.log
-
-check-eco-antenna:
-	scripts/antenna_strict.sh $(ECO_RESULTS)/6_final.gds mps_top $(HIER)/eco_antenna
-
-check-eco-ir-sum:
-	python3 scripts/check_ir_sum.py --slice $(SIGNOFF_RUNS)/mps_slice/report.json --top $(ECO_SIGNOFF)/report.json \
-	  --top-name mps_top_$(ECO_VARIANT)
-
-check-eco-channels:
-	$(HIER_OPENROAD) -python scripts/check_channels.py $(ECO_RESULTS)/6_final.odb
 
 # Testbench self-test
 #

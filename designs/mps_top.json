@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=track",
+      "+test=blocked",
       "+test=cases",
       "+test=backpressure +seed=1",
       "+test=core_reset",

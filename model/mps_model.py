@@ -59,6 +59,7 @@ EV_COMMAND = 2
 # finger moves
 MOVE_NONE = 0
 MOVE_LATER = 1
+MOVE_BLOCKED = 2
 MOVE_EARLIER = 3
 
 PACKAGE = pathlib.Path(__file__).resolve().parents[1] / "rtl" / "mps_pkg.sv"
@@ -362,11 +363,15 @@ def dll_update(position, accumulator, early, late, threshold):
         if position < POSITION_MAX:
             position += 1
             move = MOVE_LATER
+        else:
+            move = MOVE_BLOCKED
     elif accumulator <= -bound:
         accumulator = 0
         if position > 0:
             position -= 1
             move = MOVE_EARLIER
+        else:
+            move = MOVE_BLOCKED
     return position, accumulator, move
 
 

@@ -51,11 +51,29 @@ class LoopTest(unittest.TestCase):
             self.assertEqual(mm.dll_update(100, 0, 9, 5, 2), (99, 0, mm.MOVE_EARLIER))
 
     def test_clamping(self):
-        self.assertEqual(mm.dll_update(1023, 1, 5, 9, 2), (1023, 0, mm.MOVE_NONE))
-        self.assertEqual(mm.dll_update(0, -1, 9, 5, 2), (0, 0, mm.MOVE_NONE))
+        self.assertEqual(mm.dll_update(1023, 1, 5, 9, 2), (1023, 0, mm.MOVE_BLOCKED))
+        self.assertEqual(mm.dll_update(0, -1, 9, 5, 2), (0, 0, mm.MOVE_BLOCKED))
+        self.assertEqual(mm.dll_update(1023, 0, 5, 9, 0), (1023, 0, mm.MOVE_BLOCKED))
         self.assertEqual(mm.dll_update(1022, 1, 5, 9, 2), (1023, 0, mm.MOVE_LATER))
+        self.assertEqual(mm.dll_update(1, -1, 9, 5, 2), (0, 0, mm.MOVE_EARLIER))
         with self.assertRaises(AssertionError):
             self.assertEqual(mm.dll_update(1023, 1, 5, 9, 2), (1024, 0, mm.MOVE_LATER))
+        with self.assertRaises(AssertionError):
+            self.assertEqual(mm.dll_update(0, -1, 9, 5, 2), (0, 0, mm.MOVE_NONE))
+
+    def test_range_ends_without_a_call(self):
+        self.assertEqual(mm.dll_update(1023, 0, 5, 9, 2), (1023, 1, mm.MOVE_NONE))
+        self.assertEqual(mm.dll_update(0, 0, 9, 5, 2), (0, -1, mm.MOVE_NONE))
+        self.assertEqual(mm.dll_update(1023, -1, 9, 5, 2), (1022, 0, mm.MOVE_EARLIER))
+        self.assertEqual(mm.dll_update(0, 1, 5, 9, 2), (1, 0, mm.MOVE_LATER))
+        with self.assertRaises(AssertionError):
+            self.assertEqual(mm.dll_update(1023, 0, 5, 9, 2), (1023, 0, mm.MOVE_BLOCKED))
+
+    def test_blocked_report_fields(self):
+        fields = mm.decode_report(mm.track_report(40, 1, mm.ST_DONE, 0, 0, mm.MOVE_BLOCKED))
+        self.assertEqual((fields["position"], fields["accumulator"], fields["move"]), (0, 0, 2))
+        with self.assertRaises(AssertionError):
+            self.assertEqual(fields["move"], mm.MOVE_NONE)
 
     def test_report_fields(self):
         word = mm.track_report(9, 2, mm.ST_DONE, 1023, -3, mm.MOVE_EARLIER)

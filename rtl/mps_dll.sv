@@ -272,11 +272,11 @@ module mps_dll
           if (reach_later) begin
             new_acc_q <= '0;
             new_pos_q <= (pos_q == 10'd1023) ? pos_q : pos_q + 10'd1;
-            move_q <= (pos_q == 10'd1023) ? 2'd0 : 2'd1;
+            move_q <= (pos_q == 10'd1023) ? 2'd2 : 2'd1;
           end else if (reach_earlier) begin
             new_acc_q <= '0;
             new_pos_q <= (pos_q == 10'd0) ? pos_q : pos_q - 10'd1;
-            move_q <= (pos_q == 10'd0) ? 2'd0 : 2'd3;
+            move_q <= (pos_q == 10'd0) ? 2'd2 : 2'd3;
           end else begin
             new_acc_q <= acc_sum[4:0];
             new_pos_q <= pos_q;

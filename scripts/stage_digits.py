@@ -16,8 +16,7 @@ import shutil
 import struct
 import sys
 
-# The release 1.2 ECO's top is the variant "blocked" of mps_top
-LEVELS = ["tools", "mps_slice", "mps_top", "mps_top/blocked"]
+LEVELS = ["tools", "mps_slice", "mps_top"]
 TOOLS = ["openroad", "yosys", "klayout", "signoff"]
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 

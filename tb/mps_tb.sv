@@ -117,6 +117,7 @@ module mps_tb;
   endtask
 
   // Case files
+  string       case_folder;
   logic [63:0] stream [SAMPLE_LINES];
   logic [39:0] commands [COMMAND_RECORDS];
   logic [63:0] expected [REPORT_LINES];
@@ -414,10 +415,16 @@ module mps_tb;
         if (track_status(data) == ST_NO_CONTEXT || track_status(data) > ST_LOCKSTEP)
           fail($sformatf("TRACK %016h has a status that a tracking slot cannot have", data));
         if (track_status(data) == ST_DONE) begin
-          if (track_move(data) == 2'd2)
-            fail($sformatf("TRACK %016h has an unknown move", data));
-          if (track_move(data) != 2'd0 && track_accumulator(data) != 0)
+          if (track_move(data) == 2'd2) begin
+            if (track_accumulator(data) != 0)
+              fail($sformatf("TRACK %016h was blocked without clearing its accumulator", data));
+            if (track_position(data) != 0 && track_position(data) != 1023)
+              fail($sformatf("TRACK %016h was blocked at position %0d, inside the range", data, track_position(data)));
+          end else if (track_move(data) != 2'd0 && track_accumulator(data) != 0) begin
             fail($sformatf("TRACK %016h moved without clearing its accumulator", data));
+          end
+        end else if (track_move(data) == 2'd2) begin
+          fail($sformatf("TRACK %016h was blocked with status %0d", data, track_status(data)));
         end
       end
 
@@ -675,7 +682,7 @@ module mps_tb;
 
   task automatic read_commands(input string name);
     string path;
-    path = {"tests/cases/", name, ".cmd"};
+    path = {case_folder, name, ".cmd"};
     require_file(path);
     for (int i = 0; i < COMMAND_RECORDS; i++)
       commands[i] = '0;
@@ -688,7 +695,7 @@ module mps_tb;
   task automatic load_stream(input string name);
     string path;
     read_commands(name);
-    path = {"tests/cases/", name, ".smp"};
+    path = {case_folder, name, ".smp"};
     require_file(path);
     for (int i = 0; i < SAMPLE_LINES; i++)
       stream[i] = '0;
@@ -702,7 +709,7 @@ module mps_tb;
     int line;
     logic [31:0] word;
     read_commands(name);
-    path = {"tests/cases/", name, ".rpt"};
+    path = {case_folder, name, ".rpt"};
     require_file(path);
     for (int i = 0; i < REPORT_LINES; i++)
       expected[i] = REPORT_END;
@@ -999,6 +1006,57 @@ module mps_tb;
     $display("fingers moved %0d times later and %0d times earlier", later, earlier);
     if (later == 0 || earlier == 0)
       fail("the track case did not move fingers in both directions");
+  endtask
+
+  // A blocked report keeps the position of its finger's previous result, and at least one
+  // finger must also have stepped onto the end of the range with an ordinary move.
+  task automatic run_blocked();
+    int last_position [int];
+    int entry;
+    int position;
+    int blocked_high;
+    int blocked_low;
+    int onto_high;
+    int onto_low;
+    watchdog_limit = 1000000;
+    run_case("blocked");
+    blocked_high = 0;
+    blocked_low = 0;
+    onto_high = 0;
+    onto_low = 0;
+    foreach (log_data[i]) begin
+      if (report_type(log_data[i]) == RPT_TRACK && track_status(log_data[i]) == ST_DONE) begin
+        entry = 4 * int'(report_user(log_data[i])) + int'(track_finger(log_data[i]));
+        position = track_position(log_data[i]);
+        if (track_move(log_data[i]) == 2'd2) begin
+          if (!last_position.exists(entry))
+            fail($sformatf("TRACK %016h was blocked before any result of its finger", log_data[i]));
+          else if (last_position[entry] != position)
+            fail($sformatf("TRACK %016h was blocked but moved from position %0d", log_data[i], last_position[entry]));
+          else if (track_accumulator(log_data[i]) != 0)
+            fail($sformatf("TRACK %016h was blocked without clearing its accumulator", log_data[i]));
+          if (position == 1023)
+            blocked_high++;
+          if (position == 0)
+            blocked_low++;
+        end
+        if (last_position.exists(entry)) begin
+          if (track_move(log_data[i]) == 2'd1 && last_position[entry] == 1022 && position == 1023)
+            onto_high++;
+          if (track_move(log_data[i]) == 2'd3 && last_position[entry] == 1 && position == 0)
+            onto_low++;
+        end
+        last_position[entry] = position;
+      end
+    end
+    $display("%0d blocked results at 1023 and %0d at 0, %0d steps from 1022 to 1023 and %0d from 1 to 0",
+             blocked_high, blocked_low, onto_high, onto_low);
+    if (blocked_high == 0)
+      fail("no finger was blocked at position 1023");
+    if (blocked_low == 0)
+      fail("no finger was blocked at position 0");
+    if (onto_high == 0 && onto_low == 0)
+      fail("no finger moved from 1022 to 1023 or from 1 to 0");
   endtask
 
   // The threshold is taken when a selection starts, so raising it once the last search of a
@@ -1619,6 +1677,8 @@ module mps_tb;
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases/";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
 
@@ -1631,6 +1691,8 @@ module mps_tb;
       run_workload();
     else if (test == "track")
       run_track();
+    else if (test == "blocked")
+      run_blocked();
     else if (test == "cases")
       run_cases();
     else if (test == "backpressure")

@@ -16,7 +16,7 @@ models="$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $sram/RM_IHPSG13_1P_
 flags="--binary --timing -j 4 --build-jobs 4 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps"
 search="-y rtl -y $sram -v $cells/sg13g2_stdcell.v +libext+.sv+.v"
 
-top_runs="test=workload test=track test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
+top_runs="test=workload test=track test=blocked test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
 test=both_resets,seed=3 test=windows test=collision test=track_epoch"
 if [ $# -gt 1 ]; then
   top_runs=$2

@@ -40,11 +40,13 @@ class Path:
     """One propagation path: delay in quarter chips and a complex gain per antenna.
 
     A drifting path gives (first stream chip, delay) pairs in increasing chip order.
+    A path with a span is heard only from its first to its last stream chip.
     """
 
-    def __init__(self, delay, gains):
+    def __init__(self, delay, gains, span=None):
         self.schedule = [(0, delay)] if isinstance(delay, int) else list(delay)
         self.gains = np.asarray(gains, dtype=complex)
+        self.span = span
 
     def delays(self, chips):
         result = np.empty(len(chips), dtype=np.int64)
@@ -114,6 +116,8 @@ def synthesize(users, lines, sigma, seed, chip_noise=False):
             value = -1j * user.pilot(code_chip // SYMBOL_CHIPS) * code[code_chip % scrambling.FRAME_CHIPS]
             if user.active is not None:
                 value[(chip < user.active[0]) | (chip > user.active[1])] = 0
+            if path.span is not None:
+                value[(stream_chip < path.span[0]) | (stream_chip > path.span[1])] = 0
             signal += path.gains[:, None] * value[None, :]
 
     # Noise per chip keeps both halves of a chip equal, so bins 2m and 2m+1 tie.
@@ -192,6 +196,7 @@ class Timeline:
         self.timeout = case.model.registers[mm.WAIT_TIMEOUT]
         self.word_time = {}
         self.slots = [act for act in case.model.activity if act["kind"] in ("search", "track")]
+        self.slot_index = {id(act): index for index, act in enumerate(self.slots)}
         self.slot_times = []
         self.margin = LOST_DISTANCE
         self.longest_wait = 0
@@ -238,7 +243,7 @@ class Timeline:
 
     def activity_time(self, act):
         if act["kind"] in ("search", "track"):
-            index = next(i for i, slot in enumerate(self.slots) if slot is act)
+            index = self.slot_index[id(act)]
             self.compute_slots(index + 1)
             return self.slot_times[index]
         issued = self.word_time[act["tag"]]
@@ -503,6 +508,113 @@ def case_track():
     return case
 
 
+def single_peak_threshold(stream, user, window, peak):
+    """DET_THRESHOLD between the bin that must be the only peak and every bin outside its mask."""
+    combined = profile(stream, user, window)
+    assert int(np.argmax(combined)) == peak, (user.index, int(np.argmax(combined)))
+    others = max(int(combined[h]) for h in range(mm.HYPOTHESES) if abs(h - peak) > 2)
+    return (int(combined[peak]) + others) // 2
+
+
+def case_blocked():
+    """A finger climbs a ladder of paths from the highest assigned position to 1023 and
+    another finger walks down to 0, and both are then still pulled beyond the range.
+
+    A slot sees a path at delay d with full weight on the taps d to d+3 (quarter chips)
+    and not at all further out, so one path pulls a finger over a few quarter chips only.
+    User A therefore gets a ladder of five paths one chip apart with rising gains, which
+    pulls the finger later from two quarter chips below the lowest path to one above the
+    highest. Each later window of A moves the ladder up by 19 quarter chips, and one
+    context per slot steps the finger once with DLL_THRESHOLD 1. It takes 513 moves to
+    get from position 510 to 1023, so the case is long. Its pace of 5 is just slow enough
+    for 19 slots, each ending at its latest, to fit between two windows.
+    """
+    rng = np.random.RandomState(0xB10C)
+    rungs = 5
+    climb = 4 * rungs - 1
+    pace = 5
+    start = 2 * (mm.HYPOTHESES - 1)
+
+    # The search window holds one strong path at the highest bin, and window k (256k
+    # chips in) the ladder that starts at bases[k-1].
+    bases = [start + 2]
+    while bases[-1] + 4 * (rungs - 1) + 1 < mm.POSITION_MAX:
+        bases.append(bases[-1] + climb)
+    ladders = [[base + 4 * rung for rung in range(rungs)] for base in bases]
+    while ladders[-1][-1] <= mm.POSITION_MAX:
+        ladders[-1].append(ladders[-1][-1] + 4)
+    windows = [SYMBOL_CHIPS * k for k in range(len(bases) + 1)]
+    changes = [mm.track_first_chip(window, base - 2) for window, base in zip(windows[1:], bases)]
+    last_read = windows[-1] + mm.TRACK_CHIPS - 1 + (mm.tap_start(mm.POSITION_MAX) + 3) // 2
+    lines = lines_for(last_read)
+    end = lines // 2
+
+    # Each rung turns by its own angle on each antenna, so the cross-correlation of the
+    # other rungs differs from antenna to antenna. The angles stay well below 90 degrees,
+    # so neighbouring rungs still add up in the sums of odd positions.
+    level = rng.uniform(0.8, 1.2, mm.ANTENNAS)
+    phase = rng.uniform(0, 2 * math.pi, mm.ANTENNAS)
+    twist = np.radians([-54, -18, 18, 54])
+    paths = [Path(start, gains(rng, 20, 20), span=(0, changes[0] - 1))]
+    for rung in range(len(ladders[-1])):
+        steps = [(change, ladder[rung]) for change, ladder in zip(changes, ladders) if rung < len(ladder)]
+        gain = 6 * (rung + 1) * level * np.exp(1j * (phase + rung * twist))
+        paths.append(Path([(0, steps[0][1])] + steps[1:], gain, span=(steps[0][0], end)))
+    user_a = User(25, int(rng.randint(0, 1 << 24)), -SYMBOL_CHIPS * int(rng.randint(0, 100)), paths,
+                  int(rng.randint(0, 1 << 31)))
+
+    # User B's two paths half a chip apart put the peak on bin 1, so its finger starts at
+    # position 2. A path at -2 near the end of the stream then pulls it earlier, in a
+    # window that is still present after the last sample.
+    search_b = 0
+    frame_b = search_b - SYMBOL_CHIPS * int(rng.randint(0, 100))
+    track_b = search_b + SYMBOL_CHIPS * math.ceil((end - 3 * SYMBOL_CHIPS - search_b) / SYMBOL_CHIPS)
+    gain_b = gains(rng, 12, 12)
+    paths_b = [Path(0, gain_b, span=(0, search_b + WINDOW_REACH)),
+               Path(2, gain_b, span=(0, search_b + WINDOW_REACH)),
+               Path(-2, gain_b, span=(track_b - 8, end))]
+    user_b = User(26, int(rng.randint(0, 1 << 24)), frame_b, paths_b, int(rng.randint(0, 1 << 31)))
+    stream = synthesize([user_a, user_b], lines, 0.0, 0)
+
+    case = Case("blocked", stream, pace)
+    case.config(mm.DLL_THRESHOLD, 1)
+    for user, window, peak in ((user_b, search_b, 1), (user_a, windows[0], mm.HYPOTHESES - 1)):
+        case.config(mm.DET_THRESHOLD, single_peak_threshold(stream, user, window, peak))
+        case.context(user, window)
+        case.search(user)
+        case.wait_reports()
+    finger_a = mm.FINGERS_PER_USER * user_a.index
+    finger_b = mm.FINGERS_PER_USER * user_b.index
+    assert case.model.fingers[finger_a].position == start
+    assert case.model.fingers[finger_b].position == 2
+
+    for window, ladder in zip(windows[1:], ladders):
+        top = min(ladder[rungs - 1] + 1, mm.POSITION_MAX)
+        slots = 0
+        while case.model.fingers[finger_a].position < top:
+            assert slots <= climb, f"finger held at {case.model.fingers[finger_a].position} below {top}"
+            case.context(user_a, window)
+            case.wait_reports()
+            slots += 1
+    for _ in range(2):
+        case.context(user_a, windows[-1])
+        case.wait_reports()
+    for _ in range(4):
+        case.context(user_b, track_b)
+        case.wait_reports()
+    case.finish()
+
+    tracks = case.reports_of("TRACK")
+    steps_a = [(report["position"], report["move"]) for report in tracks if report["user"] == user_a.index]
+    steps_b = [(report["position"], report["move"]) for report in tracks if report["user"] == user_b.index]
+    assert steps_a[-4:] == [(1022, mm.MOVE_LATER), (1023, mm.MOVE_LATER),
+                            (1023, mm.MOVE_BLOCKED), (1023, mm.MOVE_BLOCKED)], steps_a[-4:]
+    assert steps_b == [(1, mm.MOVE_EARLIER), (0, mm.MOVE_EARLIER),
+                       (0, mm.MOVE_BLOCKED), (0, mm.MOVE_BLOCKED)], steps_b
+    assert all(report["accumulator"] == 0 for report in tracks)
+    return case
+
+
 def case_order():
     rng = np.random.RandomState(0x0D4E)
     window_a = 96
@@ -729,6 +841,10 @@ CASES = {
     "track": (case_track,
               "Two users with two fingers each, then ten context writes for later windows while "
               "the paths drift, so the fingers move later and earlier (``DLL_THRESHOLD`` 1, then 2)."),
+    "blocked": (case_blocked,
+                "A ladder of paths that climbs one finger from position 510 to 1023, and a "
+                "path that walks a finger of another user from 2 to 0, each followed by "
+                "slots that still call for a move beyond the range (``DLL_THRESHOLD`` 1)."),
     "order": (case_order,
               "Searches refused for want of a context, command errors of every kind, ignored "
               "configuration addresses, and context A, search, context B, search for one user."),
