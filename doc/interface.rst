@@ -84,8 +84,8 @@ opcode name       header fields                                payload words
 
 A CONTEXT packet carries the x-sequence state in bits 24..0 of its first
 payload word, the y-sequence state in bits 24..0 of the second and the window
-start (stream chip, 14 bits) in bits 13..0 of the third. Other payload bits
-are ignored.
+start (stream chip, 14 bits) in bits 13..0 of the third. Other header and
+payload bits are ignored.
 
 A header with another opcode, a payload word where a header is expected, and
 a header that arrives before the current packet's payload is complete are
@@ -106,7 +106,8 @@ address name               bits  reset     meaning
 0x02    ``WAIT_TIMEOUT``   19..0 0x10000   cycles a slot may wait for its window
 ======= ================== ===== ========= ===================================================
 
-A CONFIG write to another address is ignored. A register written while a
+A CONFIG write to another address is ignored. Value bits above the
+register's bits are ignored. A register written while a
 search runs takes effect for every later decision (the threshold for the next
 peak selection to start, the DLL bound for the next tracking result).
 
@@ -213,7 +214,8 @@ A finger entry holds valid, position q (10 bits, quarter chips of delay from
 the user's timing, 0 to 1023) and a loop accumulator (5 bits signed). After a
 CONTEXT write for user u, each valid entry of u gets one tracking slot over
 the new window. Permitted entries are served in increasing entry order, from
-the entry after the last one served, wrapping at 255.
+the entry after the last one served (from entry 0 after a core reset),
+wrapping at 255.
 
 A tracking slot starts at half-chip tap s = floor(q/2) - 1 (s may be -1) and
 correlates 256 chips from the window start. It reads chips a = W + floor(s/2)
@@ -227,9 +229,10 @@ Early and late points, per antenna:
 
 PE and PL are the sums over the four antennas of E_I^2 + E_Q^2 and
 L_I^2 + L_Q^2. The loop adds +1 to the accumulator if PL > PE, -1 if PL < PE
-and 0 if they are equal. If the accumulator then reaches +``DLL_THRESHOLD``
-the finger moves one quarter chip later (q+1) and the accumulator clears; at
--``DLL_THRESHOLD`` it moves one quarter chip earlier (q-1) and clears. A move
+and 0 if they are equal. If the accumulator then reaches or passes
++``DLL_THRESHOLD`` the finger moves one quarter chip later (q+1) and the
+accumulator clears. If it reaches or passes -``DLL_THRESHOLD`` the finger
+moves one quarter chip earlier (q-1) and the accumulator clears. A move
 beyond 0 or 1023 is not made, and the accumulator still clears. Each slot
 ends with one TRACK report. From release 1.2 on, the report of a slot whose
 move was refused gives move 2 (blocked), with the position unchanged and the
@@ -276,8 +279,9 @@ minimum length of each reset is two cycles of its own clock.
 
 Core reset alone (``rst_core_n``). Every core register clears: the command
 decoder, the search queue, the scheduler, all context valid flags, the
-tracking permissions, peak selection, the loop and the report queue (queued
-reports are lost). The finger table is made empty by a walk over its 256
+tracking permissions, peak selection, the loop, the report queue (queued
+reports are lost) and the sample epoch count (the next EVENT cause 1 reports
+epoch 1). The finger table is made empty by a walk over its 256
 entries in the first 256 cycles after the release, and a search cannot
 assign fingers before it ends. ``cmd_ready`` and ``rpt_valid`` are low from
 the assertion until three ``clk_core`` edges after the release. The sample
@@ -287,14 +291,23 @@ Sample reset alone (``rst_sample_n``). The chip count clears and samples are
 dropped until three ``clk_sample`` edges after the release; from the fourth
 edge the first valid sample is half 0 of chip 0. The core side sees the
 sample domain in reset, treats every window as waiting, and counts a new
-sample epoch. On an epoch change the top sends one EVENT report (cause 1)
-and then retires every queued search and every search with passes still to
-run with a DONE report of status 2, invalidates every user context and
-cancels every tracking permission. A tracking slot that has started and has
-not returned its dumps reports status 2. A search whose profile read-out has
-begun completes normally, because its samples have all been read.
+sample epoch. On an epoch change the top sends one EVENT report (cause 1).
+It then retires with a DONE report of status 2 every search whose profile
+read-out has not begun, queued ones and one whose last pass has already
+started alike, in search order. Such a search reports no peaks and assigns no
+fingers. The top also invalidates every user context and cancels every
+tracking permission. A tracking slot that has started and has not returned
+its dumps reports status 2. A search whose profile read-out has begun (its
+last pass has run and the first bin of its profile has reached the top)
+completes normally, because its samples have all been read.
 
-Both resets together do both of the above; no report survives.
+The block keeps one sample epoch count. A sample reset asserted within five
+``clk_sample`` cycles of the previous release may count with it as one
+epoch, and one asserted within five ``clk_core`` cycles of a core reset's
+release may go uncounted.
+
+Both resets together do both of the above; no report survives. Whether one
+EVENT report (cause 1) follows the release is free.
 
 Reports
 -------
@@ -314,15 +327,15 @@ bits    field
 
 DONE (type 2)
 
-======= ======================================
+======= ===========================================================================================
 bits    field
-======= ======================================
+======= ===========================================================================================
 59..54  user
 53..50  status
 49..45  number of peaks (0 to 16)
-44..41  passes run
+44..41  passes started (a pass is started when the slices accept it, up to one pass before it runs)
 15..0   search number (SEARCH packets decoded since the core reset, from 0)
-======= ======================================
+======= ===========================================================================================
 
 TRACK (type 3)
 
@@ -365,7 +378,8 @@ Where requests meet
   and never delays it.
 - Two reports ready in one cycle: the order between sources is free. The
   PEAK reports of a search always precede its DONE report, and TRACK reports
-  of one entry keep the order of their slots.
+  of one entry keep the order of their slots. EVENT cause 2 and DONE status 4
+  reports leave in packet order.
 - A sample-port write and a buffer read of one address in one cycle: excluded
   by the window check (the guard of 80 chips).
 
@@ -389,7 +403,7 @@ port                  dir   width use
 ``scan_out``          out   4
 ``smp_valid``         in    1     sample valid (clk_sample, registered in the top)
 ``smp_i``, ``smp_q``  in    8     sample
-``ctl_start``         in    1     start the slot described by the other ctl_ inputs
+``ctl_start``         in    1     start the slot described by the other ``ctl_*`` inputs
 ``ctl_track``         in    1     0 search pass, 1 tracking slot
 ``ctl_last``          in    1     last pass of its search
 ``ctl_half``          in    1     profile half written by the search
@@ -405,8 +419,8 @@ port                  dir   width use
 ``res_tap_valid``     out   1     tracking dump valid
 ``res_tap``           out   36    Q in 35..18, I in 17..0; T0 to T3 in four consecutive cycles
 ``sts_ready``         out   1     a ctl_start is accepted in this cycle
-``sts_window``        out   2     window of the slot now on ctl_: 0 waiting, 1 present, 2 lost
-``sts_epoch``         out   4     sample epoch count
+``sts_window``        out   2     window of the slot now on ``ctl_*``: 0 waiting, 1 present, 2 lost
+``sts_epoch``         out   4     sample epoch count (the top reads slice 0's alone)
 ===================== ===== ===== ===========================================================
 
 ``sts_window`` follows a change of the ``ctl_`` inputs within four cycles;

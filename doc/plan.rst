@@ -94,8 +94,10 @@ each group of eight correlators, so that neither fans out to the whole array
 from one register.
 
 Each slice checks the window of the slot presented on ``ctl_*`` against its
-synchronized chip count and answers waiting, present or lost, and counts the
-sample resets that the core side sees (the sample epoch).
+synchronized chip count and answers waiting, present or lost. It also counts
+the sample resets that its own synchronized copy of the sample domain's
+running flag shows, and the top reads slice 0's count alone (see *Sample
+epoch*).
 
 Top
 ---
@@ -183,10 +185,9 @@ slices answer with ``sts_window`` within four cycles and the answer passes
 through the scheduler's status registers, so the answer is trusted from the
 sixth cycle after the ``ctl_`` registers change. The six cycles also cover the
 round trip of ``sts_ready`` after a start. A slot starts when every slice
-reports the window present and ready and all four epochs agree with slice 0's.
-It is retired with status 1 as soon as any slice reports the window lost, and
-with status 3 once it has waited ``WAIT_TIMEOUT`` cycles. A window that is
-present while the slices disagree on the epoch counts as waiting.
+reports the window present and ready. It is retired with status 1 as soon as
+any slice reports the window lost, and with status 3 once it has waited
+``WAIT_TIMEOUT`` cycles.
 
 Passes come from the head of the search queue, which stays in the queue until
 its last pass has started. Pass p is presented at chip W + p x
@@ -241,15 +242,46 @@ full, which only happens when reports are held up for a long time.
 Sample epoch
 ~~~~~~~~~~~~
 
-The current epoch is slice 0's ``sts_epoch``. When it changes, the scheduler
-pulses ``epoch_change``, which clears the context valid flags in the decoder
-and all 256 permissions. One EVENT cause 1 is sent for each change, with the
-new epoch, before any other scheduler report. A search in the queue whose
-recorded epoch differs from the current one is then retired at the head with
-DONE status 2 and the number of passes it has started, one by one in queue
-order. This covers the running search, which is still the head, and every
-queued one. A search whose last pass has started is not retired and completes
-through the result path.
+The block's epoch is slice 0's ``sts_epoch``. Each slice counts the falls of
+its own two-stage synchronized copy of the sample domain's running flag.
+Copies that sample a reset arriving near the first ``clk_core`` edge after a
+core reset's release, or a running pulse shorter than a core cycle, can
+resolve it differently, and counts that part once never meet again before
+the next core reset. So we read one count and leave the other three unread.
+The window answers also come from four synchronized copies (chip count and
+running flag), but they follow the same sample-domain values and differ for
+a cycle at most, and a slot waits for all four, so a difference only delays
+a start.
+
+The running flag rises at the fourth ``clk_sample`` edge after a sample
+reset's release and falls as soon as the next one is asserted. A reset
+asserted from the fifth edge on leaves the flag high for at least one
+``clk_sample`` period (3.75 core cycles), which the synchronizer always
+catches, so it counts as its own epoch. After a core reset the synchronizer
+first samples the flag at the fourth ``clk_core`` edge, and a sample reset
+asserted before then is not seen.
+
+When the epoch changes, the scheduler pulses ``epoch_change``, which clears
+the context valid flags in the decoder and all 256 permissions. One EVENT
+cause 1 is sent for each change, with the new epoch, before any other
+scheduler report.
+
+A search whose last pass has started stays open until the first bin of its
+read-out reaches the combined profile (``rd_begun``), because the last pass
+may not have run yet and the writer of the new epoch starts again at buffer
+address 0, inside the window. If the epoch changes while it is open, the
+scheduler reports its DONE with status 2 and eight passes right after the
+EVENT. A read-out that has not been issued is dropped and frees its half. An
+issued one is marked (``rd_lost``), and peak selection releases its record
+without a PEAK report or a result, so no finger is assigned from it. A second
+search's last pass does not start while the first is open or still to be
+reported, so ``rd_user`` and ``rd_number`` name the open search until then.
+
+A search in the queue whose recorded epoch differs from the current one is
+then retired at the head with DONE status 2 and the number of passes it has
+started, one by one in queue order. This covers the running search, which is
+still the head, and every queued one. A search whose read-out has begun
+completes through the result path.
 
 Report queue
 ~~~~~~~~~~~~
