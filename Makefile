@@ -609,6 +609,7 @@ check-hier-selftest: | $(HIER_KIT)
 # Each patch breaks one rule of the interface in a copy of the RTL, and the named run of
 # the top-level testbench must fail on it with the message of that rule.
 BENCH_SELFTEST = build/bench/selftest
+comma := ,
 bench_refuses = python3 scripts/bench_selftest.py --patch tests/cases/$(1).patch --run "$(2)" --out $(BENCH_SELFTEST)/$(1) \
   >$(BENCH_SELFTEST)/$(1).log 2>&1; \
   status=$$?; cat $(BENCH_SELFTEST)/$(1).log; \
@@ -621,6 +622,7 @@ bench-selftest:
 	$(call bench_refuses,bench_window_span,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
 	$(call bench_refuses,bench_count_gray,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
 	$(call bench_refuses,bench_readout_yield,test=backpressure seed=1,BENCH FAIL .*the first search gave)
+	$(call bench_refuses,bench_dll_unblocked,test=blocked,BENCH FAIL .*report 3640ffc000000000 mismatch$(comma) expected 3640ffc100000000)
 	@echo "bench self-test: every patch was refused"
 
 # Buffer read latency
