@@ -72,7 +72,8 @@
       "+test=both_resets +seed=3",
       "+test=windows",
       "+test=collision",
-      "+test=track_epoch"
+      "+test=track_epoch",
+      "+test=epoch_last_pass"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,6 +54,19 @@ unless all nine figures are 4. ``make check-latency-selftest`` applies a
 patch that adds one register to the main stream, and both benches must
 refuse it.
 
+Split sample reset
+------------------
+
+The run ``epoch_split`` needs a sample reset that reaches one slice just
+before a core edge and the other three just after it. The ports of
+``mps_top`` cannot give this, because one synchronizer in the top drives the
+reset of all four slices. ``tb/mps_reset_skew.sv`` holds the chosen slices'
+``rst_sample_n`` low 0.6 ns ahead of the top's port, and reads back the four
+slice epoch counts so that the run can tell that the reset did split them.
+Like the read probe it reaches inside the design, so only
+``tb/run_bench.sh`` builds it in, and ``epoch_split`` is not one of the
+sign-off runs in ``designs/mps_top.json``.
+
 Mutant survivors
 ----------------
 

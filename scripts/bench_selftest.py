@@ -13,7 +13,7 @@ PERIOD_NS = "8.680"
 
 # Top module and files of each bench, as tb/run_bench.sh builds them
 BENCHES = {
-    "top": ("mps_tb", [ROOT / "tb" / "mps_tb.sv", ROOT / "tb" / "mps_read_probe.sv"]),
+    "top": ("mps_tb", [ROOT / "tb" / "mps_tb.sv", ROOT / "tb" / "mps_read_probe.sv", ROOT / "tb" / "mps_reset_skew.sv"]),
     "chipbuf": ("mps_chipbuf_tb", [ROOT / "tb" / "mps_chipbuf_tb.sv"]),
 }
 

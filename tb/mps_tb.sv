@@ -21,6 +21,16 @@ module mps_tb;
   localparam int EPOCH_TIMEOUT = 400;
   localparam int EPOCH_OFFSETS = 64;
 
+  // Chip count and window start of the last-pass trials, and the cycles from the SEARCH word to
+  // the first cycle of the first pass. The window's reads run through buffer address 0, where
+  // the writer of the next epoch starts.
+  localparam int LAST_PASS_COUNT = 2648;
+  localparam int LAST_PASS_WINDOW = 1705;
+  localparam int FIRST_PASS_DELAY = 41;
+
+  // Sample reset skew between the slices of the split trials
+  localparam real SPLIT_SKEW = 0.3;
+
   // WAIT_TIMEOUT at the window edges, and the core cycles for a stopped stream to settle
   localparam int EDGE_TIMEOUT = 200;
   localparam int STOP_SETTLE = 60;
@@ -180,6 +190,11 @@ module mps_tb;
   logic [5:0]      peak_user;
   logic [7:0]      peak_bin [16];
   logic [31:0]     peak_value [16];
+
+  // Sample reset skew, driven by tb/mps_reset_skew.sv when run_bench.sh builds it in
+  logic [3:0]  early_slices;
+  wire         skew_present;
+  wire [15:0]  slice_epochs;
 
   // Sequence state
   bit traffic_on;
@@ -400,7 +415,9 @@ module mps_tb;
         end else begin
           if (done_peaks(data) != 0)
             fail($sformatf("DONE %016h with a non-zero status counts peaks", data));
-          if (done_status(data) != ST_LOCKSTEP && done_passes(data) >= PASSES)
+          // An epoch change retires a search whose last pass has started but whose read-out has not
+          if (done_status(data) != ST_LOCKSTEP && done_passes(data) >= PASSES &&
+              !(done_status(data) == ST_EPOCH && done_passes(data) == PASSES))
             fail($sformatf("DONE %016h with a non-zero status ran every pass", data));
           if (done_status(data) == ST_NO_CONTEXT && done_passes(data) != 0)
             fail($sformatf("DONE %016h without a context ran passes", data));
@@ -1618,6 +1635,210 @@ module mps_tb;
     check_searches_retired();
   endtask
 
+  function automatic logic [63:0] done_report(input logic [5:0] user, input logic [3:0] status,
+                                              input int passes, input int number);
+    return {RPT_DONE, user, status, 5'd0, 4'(passes), 25'd0, 16'(number)};
+  endfunction
+
+  // TRACK reports of a user from a log index on, of any status or of status 0 only
+  function automatic int track_reports(input int first, input logic [5:0] user, input bit done_only);
+    int count;
+    count = 0;
+    for (int i = first; i < log_data.size(); i++) begin
+      if (report_type(log_data[i]) == RPT_TRACK && report_user(log_data[i]) == user &&
+          (!done_only || track_status(log_data[i]) == ST_DONE))
+        count++;
+    end
+    return count;
+  endfunction
+
+  // Both resets, a search of user 0 over a stream stopped at LAST_PASS_COUNT with a search of
+  // user 1 queued behind it, and a sample reset the given number of cycles from the start of
+  // the last pass of user 0. Samples come back, one per sample cycle, the given number of core
+  // cycles after the release. The epoch change must retire both searches, user 0 with every
+  // pass run and no PEAK report.
+  task automatic last_pass_reset(input int into_pass, input int held_cycles);
+    logic [63:0] wanted [3];
+    logic [63:0] found;
+    longint unsigned reset_cycle;
+    int offset;
+    int first;
+    int index;
+    power_on("");
+    sample_pace = 1;
+    stop_stream(LAST_PASS_COUNT);
+
+    first = log_data.size();
+    send_context(6'd0, random_state(), random_state(), 14'(LAST_PASS_WINDOW));
+    send_context(6'd1, random_state(), random_state(), 14'(LAST_PASS_WINDOW + 64));
+    send_search(6'd0);
+    send_search(6'd1);
+    offset = FIRST_PASS_DELAY + (PASSES - 1) * PASS_CHIPS + into_pass;
+    reset_cycle = search_cycle[0] + longint'(offset);
+    while (cycle < reset_cycle)
+      @(posedge clk_core);
+    if (log_data.size() != first)
+      fail($sformatf("report %016h before the sample reset", log_data[first]));
+
+    // Sample reset just over its minimum length
+    @(negedge clk_core);
+    sample_limit = (held_cycles > 0) ? 0 : SAMPLES_UNLIMITED;
+    rst_sample_n = 1'b0;
+    #(2.0 * sample_period + 0.1);
+    rst_sample_n = 1'b1;
+    if (held_cycles > 0) begin
+      repeat (held_cycles) @(posedge clk_core);
+      resume_stream();
+    end
+
+    wait_done(0, 2 * PASSES * PASS_CHIPS, index);
+    if (log_data[index] !== done_report(6'd0, ST_EPOCH, PASSES, 0))
+      fail($sformatf("DONE %016h: a sample reset %0d cycles from the start of the last pass must retire the search with status 2 after %0d passes",
+                     log_data[index], into_pass, PASSES));
+    wait_done(1, 2 * PASSES * PASS_CHIPS, index);
+    wait_quiet(500);
+
+    // The slices take each pass of user 1 while the pass before it runs, so the passes of user 1
+    // that count as run depend on the placement
+    wanted[0] = {RPT_EVENT, 4'd1, 4'd1, 52'd0};
+    wanted[1] = done_report(6'd0, ST_EPOCH, PASSES, 0);
+    wanted[2] = done_report(6'd1, ST_EPOCH, 0, 1);
+    for (int i = 0; i < 3; i++) begin
+      if (first + i >= log_data.size()) begin
+        fail($sformatf("%0d reports after the sample reset, expected the EVENT and two DONE reports",
+                       log_data.size() - first));
+      end else begin
+        found = log_data[first + i];
+        if (i == 2 && done_passes(found) < PASSES)
+          found[44:41] = '0;
+        if (found !== wanted[i])
+          fail($sformatf("report %016h after the sample reset, expected %016h", log_data[first + i], wanted[i]));
+      end
+    end
+    if (log_data.size() != first + 3)
+      fail($sformatf("report %016h after the two DONE reports of the retired searches", log_data[first + 3]));
+  endtask
+
+  // Sample resets in the last pass of a search with the next epoch's writer behind it at once,
+  // just after the last pass with the samples held off, and before the last pass runs but after
+  // the slices have taken it. No finger may come from a retired search, which a context of the
+  // new epoch shows: it would give each of the user's fingers a tracking slot.
+  task automatic run_epoch_last_pass();
+    int first;
+    int index;
+    watchdog_limit = 400000;
+    last_pass_reset(40, 0);
+
+    // No tracking slot for user 0
+    wait_chips(600);
+    first = log_data.size();
+    send_context(6'd0, random_state(), random_state(), window_behind(400));
+    wait_quiet(2000);
+    if (track_reports(first, 6'd0, 1'b0) != 0)
+      fail($sformatf("%0d TRACK reports of user 0: the retired search assigned fingers",
+                     track_reports(first, 6'd0, 1'b0)));
+
+    // A search of the new epoch does assign fingers, and the same context write tracks them
+    sample_pace = 4;
+    send_context(6'd0, random_state(), random_state(), window_behind(PASS_SPAN + 13));
+    send_search(6'd0);
+    wait_done(2, 3 * PASSES * PASS_CHIPS, index);
+    if (done_status(log_data[index]) != ST_DONE || done_peaks(log_data[index]) < 4)
+      fail($sformatf("DONE %016h: the search of the new epoch must give four fingers", log_data[index]));
+    wait_quiet(500);
+    first = log_data.size();
+    send_context(6'd0, random_state(), random_state(), window_behind(400));
+    wait_quiet(2000);
+    if (track_reports(first, 6'd0, 1'b1) != 4)
+      fail($sformatf("%0d tracking results after the context of the new epoch, expected 4",
+                     track_reports(first, 6'd0, 1'b1)));
+
+    last_pass_reset(520, 600);
+    last_pass_reset(-300, 0);
+    check_searches_retired();
+  endtask
+
+  // A search of the current epoch once its window is present
+  task automatic epoch_search(input logic [5:0] user, input string what);
+    int number;
+    int index;
+    sample_pace = 1;
+    wait_chips(PASS_SPAN + 60);
+    sample_pace = 4;
+    // The scheduler offers each pass a pass ahead, and its wait counts from then
+    send_context(user, random_state(), random_state(), window_behind(PASS_SPAN + 40));
+    number = searches_decoded;
+    send_search(user);
+    wait_done(number, 3 * PASSES * PASS_CHIPS, index);
+    expect_done(log_data[index], ST_DONE, PASSES, what);
+  endtask
+
+  // A core reset alone, then a sample reset that reaches the early slices SPLIT_SKEW before the
+  // first edge at which their running-flag synchronizers sample after the core reset, and the
+  // other slices SPLIT_SKEW after it. The early slices never see the flag high, so only the
+  // others count an epoch.
+  task automatic split_resets(input logic [3:0] early);
+    if (skew_present !== 1'b1)
+      fail("the bench was built without tb/mps_reset_skew.sv");
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    #(2.0 * core_period);
+    rst_core_n = 1'b1;
+
+    // Two edges in the top's synchronizer and one in the slices' release registers
+    repeat (3) @(posedge clk_core);
+    #(core_period - SPLIT_SKEW);
+    early_slices = early;
+    #(2.0 * SPLIT_SKEW);
+    rst_sample_n = 1'b0;
+    #(2.0 * sample_period);
+    early_slices = 4'h0;
+    rst_sample_n = 1'b1;
+
+    repeat (100) @(posedge clk_core);
+    for (int a = 0; a < 4; a++) begin
+      if (slice_epochs[4*a +: 4] != (early[a] ? 4'd0 : 4'd1))
+        fail($sformatf("slice epoch counts %04h after the split sample reset: the reset missed its edge",
+                       slice_epochs));
+    end
+  endtask
+
+  // Sample resets that the slices see on either side of one core edge, slice 1 early and then
+  // slice 0 early, each after a core reset alone in mid-traffic. Whether the block counts the
+  // split reset depends on which slice is early, but the search after it must complete, and a
+  // later sample reset of normal timing must be counted exactly once.
+  task automatic run_epoch_split();
+    int first;
+    int events;
+    watchdog_limit = 300000;
+    power_on("");
+    sample_pace = 1;
+    wait_chips(200);
+
+    split_resets(4'b0010);
+    send_config(8'h02, 31'(EPOCH_TIMEOUT));
+    epoch_search(6'd3, "a search after a sample reset with slice 1 early");
+
+    split_resets(4'b0001);
+    send_config(8'h02, 31'(EPOCH_TIMEOUT));
+    epoch_search(6'd3, "a search after a sample reset with slice 0 early");
+
+    // Sample reset of normal timing
+    wait_quiet(200);
+    first = log_data.size();
+    events = epoch_count;
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    #(2.0 * sample_period);
+    rst_sample_n = 1'b1;
+    repeat (300) @(posedge clk_core);
+    if (log_data.size() != first + 1 || log_data[first] !== {RPT_EVENT, 4'd1, 4'((events + 1) % 16), 52'd0})
+      fail($sformatf("%0d reports after a sample reset in epoch %0d, expected one EVENT of epoch %0d",
+                     log_data.size() - first, events, (events + 1) % 16));
+    epoch_search(6'd3, "a search after a sample reset of normal timing");
+    check_searches_retired();
+  endtask
+
   // Main
 
   initial begin
@@ -1643,6 +1864,7 @@ module mps_tb;
     pace_count = 0;
     release_edges = 0;
     antenna_on = 4'hf;
+    early_slices = 4'h0;
     command_gaps = 1'b0;
     abort_words = 1'b0;
     words_accepted = 0;
@@ -1709,6 +1931,10 @@ module mps_tb;
       run_collision();
     else if (test == "track_epoch")
       run_track_epoch();
+    else if (test == "epoch_last_pass")
+      run_epoch_last_pass();
+    else if (test == "epoch_split")
+      run_epoch_split();
     else
       fail({"unknown run ", test});
 

@@ -17,7 +17,8 @@ flags="--binary --timing -j 4 --build-jobs 4 +define+FUNCTIONAL -Wno-fatal -Wno-
 search="-y rtl -y $sram -v $cells/sg13g2_stdcell.v +libext+.sv+.v"
 
 top_runs="test=workload test=track test=blocked test=cases test=backpressure,seed=1 test=core_reset test=sample_reset
-test=both_resets,seed=3 test=windows test=collision test=track_epoch"
+test=both_resets,seed=3 test=windows test=collision test=track_epoch test=epoch_last_pass
+test=epoch_split"
 if [ $# -gt 1 ]; then
   top_runs=$2
 fi
@@ -57,9 +58,9 @@ run() {
 }
 
 if [ "$which" = all ] || [ "$which" = top ]; then
-  # The read probe reaches into the slices, so it stays out of the sign-off bench, which also
-  # runs on netlists
-  if build mps_tb tb/mps_tb.sv tb/mps_read_probe.sv; then
+  # The read probe and the reset skew reach into the slices, so they stay out of the sign-off
+  # bench, which also runs on netlists
+  if build mps_tb tb/mps_tb.sv tb/mps_read_probe.sv tb/mps_reset_skew.sv; then
     for label in $top_runs; do
       run mps_tb "$label"
     done
