@@ -1719,10 +1719,104 @@ module mps_tb;
       fail($sformatf("report %016h after the two DONE reports of the retired searches", log_data[first + 3]));
   endtask
 
+  // Three searches back to back and a fourth queued, with rpt_ready low from the first PEAK
+  // report. With DET_THRESHOLD at 0 every search has 16 peaks, more than the report queue
+  // holds, so the selection of search 0 stops, the record of search 1 waits behind it, and the
+  // read-out of search 2 cannot be issued once its last pass has started. A sample reset after
+  // that pass has run must retire search 2 with status 2 and every pass, right after the EVENT
+  // and before search 3, while searches 0 and 1 complete once rpt_ready rises.
+  task automatic held_readout_reset();
+    logic [5:0] users [4];
+    logic [63:0] wanted [3];
+    logic [63:0] found [$];
+    longint unsigned reset_cycle;
+    int done_index [4];
+    int first;
+    users = '{6'd20, 6'd21, 6'd22, 6'd23};
+    power_on("");
+    sample_pace = 1;
+    // Every pass of a window 700 chips behind the stopped count is present
+    stop_stream(800);
+
+    first = log_data.size();
+    for (int i = 0; i < 4; i++)
+      send_context(users[i], random_state(), random_state(), window_behind(700));
+    for (int i = 0; i < 4; i++)
+      send_search(users[i]);
+    do
+      @(negedge clk_core);
+    while (rpt_valid !== 1'b1 || report_type(rpt_data) != RPT_PEAK);
+    ready_mode = READY_LOW;
+
+    // Reset a hundred cycles after the last pass of search 2 has run
+    reset_cycle = search_cycle[0] + longint'(FIRST_PASS_DELAY + 3 * PASSES * PASS_CHIPS + 100);
+    while (cycle < reset_cycle)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    rst_sample_n = 1'b0;
+    #(2.0 * sample_period + 0.1);
+    rst_sample_n = 1'b1;
+
+    // Reports held until the epoch change has reached the scheduler
+    repeat (300) @(posedge clk_core);
+    ready_mode = READY_HIGH;
+
+    for (int number = 0; number < 4; number++)
+      wait_done(number, 4 * PASSES * PASS_CHIPS, done_index[number]);
+    wait_quiet(500);
+
+    // Searches 0 and 1 complete with every peak
+    for (int number = 0; number < 2; number++) begin
+      if (log_data[done_index[number]][63:41] !== {RPT_DONE, users[number], ST_DONE, 5'd16, 4'(PASSES)})
+        fail($sformatf("DONE %016h: search %0d, read out before the sample reset, must complete with 16 peaks",
+                       log_data[done_index[number]], number));
+    end
+
+    // Reports of the epoch change in order. The PEAK and DONE reports of searches 0 and 1 come
+    // from another source and may fall anywhere among them, so they are left out.
+    for (int i = first; i < log_data.size(); i++) begin
+      if (report_type(log_data[i]) == RPT_PEAK && report_user(log_data[i]) == users[2])
+        fail($sformatf("PEAK %016h of search 2, whose read-out had not been issued", log_data[i]));
+      if (!(report_type(log_data[i]) inside {RPT_PEAK, RPT_DONE}) ||
+          (report_type(log_data[i]) == RPT_DONE && done_number(log_data[i]) >= 2))
+        found.push_back(log_data[i]);
+    end
+    wanted[0] = {RPT_EVENT, 4'd1, 4'd1, 52'd0};
+    wanted[1] = done_report(users[2], ST_EPOCH, PASSES, 2);
+    wanted[2] = done_report(users[3], ST_EPOCH, 0, 3);
+    if (found.size() != 3) begin
+      fail($sformatf("%0d reports besides those of searches 0 and 1, expected the EVENT and two DONE reports",
+                     found.size()));
+    end else begin
+      // Search 3 has started one pass or two by the reset, depending on the phase
+      if (found[2][44:41] < 4'(PASSES))
+        found[2][44:41] = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (found[i] !== wanted[i])
+          fail($sformatf("report %016h after the sample reset, expected %016h", found[i], wanted[i]));
+      end
+    end
+
+    // Fingers of search 1 and none of search 2
+    resume_stream();
+    wait_chips(600);
+    first = log_data.size();
+    send_context(users[1], random_state(), random_state(), window_behind(400));
+    send_context(users[2], random_state(), random_state(), window_behind(400));
+    wait_quiet(2000);
+    if (track_reports(first, users[1], 1'b1) != 4)
+      fail($sformatf("%0d tracking results of search 1 after the context of the new epoch, expected 4",
+                     track_reports(first, users[1], 1'b1)));
+    if (track_reports(first, users[2], 1'b0) != 0)
+      fail($sformatf("%0d TRACK reports of user %0d: the retired search 2 assigned fingers",
+                     track_reports(first, users[2], 1'b0), users[2]));
+  endtask
+
   // Sample resets in the last pass of a search with the next epoch's writer behind it at once,
-  // just after the last pass with the samples held off, and before the last pass runs but after
-  // the slices have taken it. No finger may come from a retired search, which a context of the
-  // new epoch shows: it would give each of the user's fingers a tracking slot.
+  // just after the last pass with the samples held off, before the last pass runs but after
+  // the slices have taken it, and after the last pass of a search whose read-out waits behind
+  // held reports. No finger may come from a retired search, which a context of the new epoch
+  // shows: it would give each of the user's fingers a tracking slot.
   task automatic run_epoch_last_pass();
     int first;
     int index;
@@ -1755,6 +1849,7 @@ module mps_tb;
 
     last_pass_reset(520, 600);
     last_pass_reset(-300, 0);
+    held_readout_reset();
     check_searches_retired();
   endtask
 
