@@ -624,6 +624,7 @@ bench-selftest:
 	$(call bench_refuses,bench_readout_yield,test=backpressure seed=1,BENCH FAIL .*the first search gave)
 	$(call bench_refuses,bench_dll_unblocked,test=blocked,BENCH FAIL .*report 3640ffc000000000 mismatch$(comma) expected 3640ffc100000000)
 	$(call bench_refuses,bench_epoch_open,test=epoch_last_pass,BENCH FAIL .*must retire the search with status 2 after 8 passes)
+	$(call bench_refuses,bench_epoch_waiting,test=epoch_last_pass,BENCH FAIL .*whose read-out had not been issued)
 	$(call bench_refuses,bench_epoch_agree,test=epoch_split,BENCH FAIL .*must end with status 0 after 8 passes)
 	@echo "bench self-test: every patch was refused"
 

@@ -153,17 +153,8 @@ cycles in which nothing at the ports depends on it.
        should give. The scheduler's own check that the flags agree is an
        assertion, which the mutant runs leave out.
 
-Release 1.2: the blocked move
------------------------------
-
-Release 1.2's RTL, model, bench and case changes live in one patch,
-``eco/track_blocked.patch``, which ``make eco-source`` applies to a copy of
-``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco/src``. The
-checked-in files stay release 1.1's, so ``make`` still rebuilds release
-1.1. The ECO's sign-off configuration (``signoff/mps_top_blocked.toml``)
-names the copy through ``eco/mps_top.json``, which adds the bench run
-``test=blocked`` with ``+cases=build/eco/src/tests/cases/``. The bench
-reads its case files from that plusarg (``tests/cases/`` by default).
+The blocked move
+----------------
 
 The case ``blocked`` comes from the model like every other case. A search
 assigns a finger at most to position 510 and a slot moves it by one quarter
@@ -178,17 +169,67 @@ previous report, and for an ordinary step onto the end of the range. The
 TRACK checker of every run accepts move 2 only with status 0, accumulator 0
 and position 0 or 1023.
 
-The run is about 290,000 core cycles and took 5 to 14 s in Verilator, so
-the whole bench takes 29 to 35 s against sign-off's 40 s.
+The run is about 290,000 core cycles and takes 7 to 14 s in Verilator.
 
-``make check-eco-old-rtl`` runs the new test on release 1.1's ``mps_dll``
-in a second copy, and it must fail. It fails at user 25's first refused
-move, which release 1.1 reports as move 0::
+``make bench-selftest`` runs it on a copy of the RTL whose ``mps_dll`` reports
+move 0 for a refused move, as release 1.1 did
+(``tests/cases/bench_dll_unblocked.patch``), and it must fail. It fails at
+user 25's first refused move::
 
-    test=blocked                 8.73 s  BENCH FAIL at cycle 286377: report 3640ffc000000000 mismatch, expected 3640ffc100000000
+    test=blocked on bench_dll_unblocked.patch: BENCH FAIL at cycle 286377: report 3640ffc000000000 mismatch, expected 3640ffc100000000
 
-On the patched RTL every run passes, and sign-off's gatesim runs the whole
-bench on the resynthesized netlist and on the ECO's final netlist (run
-``blk2``). Sign-off's mutant draw on the patched RTL is the same 53 mutants
-as release 1.1's, with the same verdicts. None of them lies on the two
-changed lines, so no mutant of the change was drawn.
+Sample-epoch runs
+-----------------
+
+``epoch_last_pass`` feeds 2,648 chips, searches user 0 over a window that
+runs through buffer address 0, and gives a sample reset 40 cycles into the
+last pass, with the samples flowing again from the fourth ``clk_sample``
+edge after the release. It expects exactly the EVENT, user 0's DONE with
+status 2 and 8 passes and the DONE status 2 of a second search queued
+behind, with no PEAK. A fresh CONTEXT for user 0 in the new epoch must then
+give no TRACK report, which shows that no finger was assigned; the same
+steps after a search in the new epoch give four. Two more placements put the
+reset just after the last pass (samples held off for 600 cycles) and before
+the last pass has started.
+
+These placements all find the read-out issued. A last placement holds
+``rpt_ready`` low from the first PEAK of three back-to-back searches, so that
+both combined-profile halves stay busy and the third search's read-out waits
+in the scheduler, and gives the sample reset 100 cycles after that search's
+last pass has run. With PEAK and DONE reports of the first two searches left
+aside, it expects the EVENT, the third search's DONE status 2 with 8 passes
+and the DONE status 2 of a fourth, queued search, in that order. The first
+two must still end with status 0, 16 peaks and 8 passes, the third may give
+no PEAK, and a fresh CONTEXT afterwards must give TRACK reports for the
+second search's user and none for the third's.
+
+``epoch_split`` gives a core reset alone and then a sample reset that reaches
+one slice 0.6 ns before the first ``clk_core`` edge at which the slices'
+synchronizers sample, and the other three after it, once with slice 1 early
+and once with slice 0 early. It checks that the four slice epoch counts did
+split, and that the search after each reset ends with status 0 after 8
+passes. A further sample reset of ordinary timing must give exactly one EVENT
+with the next epoch number.
+
+Both runs fail on the scheduler's earlier rules. ``make bench-selftest``
+applies each rule as a patch and requires the failure that the runs gave on
+the RTL before the repair, and a third patch drops only the waiting
+read-out's retirement::
+
+    test=epoch_last_pass on bench_epoch_waiting.patch: BENCH FAIL at cycle 116303: PEAK 158077000033b625 of search 2, whose read-out had not been issued
+    test=epoch_last_pass on bench_epoch_open.patch: BENCH FAIL at cycle 26859: DONE 2002100000000000: a sample reset 40 cycles from the start of the last pass must retire the search with status 2 after 8 passes
+    test=epoch_split on bench_epoch_agree.patch: BENCH FAIL at cycle 6381: DONE 20cc000000000000: a search after a sample reset with slice 1 early must end with status 0 after 8 passes
+
+What the runs leave out: a search whose read-out has begun is seen to
+complete only in the held placement, where the reset comes after its read-out
+has run, and the place of its reports among the EVENT and the status-2 DONE
+reports is not checked. The held placement tries one reset delay only. The
+pass counts of the searches queued behind are not checked, no later search
+reuses the half that a dropped read-out freed, and the split searches' peaks
+are not compared with the model. Their placements follow the present pass
+timing (the first pass starts 41 cycles after the SEARCH word, each pass
+takes 512 cycles). The split is confirmed by the count check whatever the
+timing, the last-pass placements are not. ``epoch_split`` runs on the RTL
+only, from ``tb/run_bench.sh``, because its reset skew reaches inside the
+design. ``epoch_last_pass`` is one of the sign-off runs, so gatesim also runs
+it on both netlists.
