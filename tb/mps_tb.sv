@@ -39,6 +39,11 @@ module mps_tb;
   // one of the held read-outs meets a read-modify-write whatever the phase of the passes.
   localparam int REPEAT_STALL = 8000;
 
+  // rpt_ready low time of the held last pass. The read-out of the third held search waits in
+  // the scheduler from its last pass on, and this keeps it there until the fourth search has
+  // been ready for its own last pass for over a pass.
+  localparam int LAST_PASS_STALL = (3 * PASSES + 2) * PASS_CHIPS;
+
   localparam int SAMPLES_UNLIMITED = 32'h7fff_ffff;
 
   localparam int READY_HIGH = 0;
@@ -1138,9 +1143,13 @@ module mps_tb;
   // rpt_ready high and the others through a stall. The stall makes the slice read-outs of
   // later searches wait until passes of the searches behind them are running, and a read-out
   // must then give way to each pass's read-modify-write (REMBANG-MPS interface, "Where
-  // requests meet").
-  task automatic repeated_searches(input int searches, input int low_cycles);
+  // requests meet"). The later searches take turns over the given number of users, all with
+  // the first search's context, so every report must carry its own search's user and number.
+  task automatic repeated_searches(input int searches, input int users, input int low_cycles);
     logic [5:0] user;
+    logic [24:0] x;
+    logic [24:0] y;
+    logic [13:0] window;
     logic [63:0] reference [$];
     logic [63:0] found [$];
     logic [63:0] wanted;
@@ -1153,7 +1162,11 @@ module mps_tb;
     sample_pace = 1;
     // Every pass of a window 700 chips behind the stopped count is present
     stop_stream(800);
-    send_context(user, random_state(), random_state(), window_behind(700));
+    x = random_state();
+    y = random_state();
+    window = window_behind(700);
+    for (int u = 0; u < users; u++)
+      send_context(user + 6'(u), x, y, window);
     first = log_data.size();
     number = searches_decoded;
     send_search(user);
@@ -1168,7 +1181,7 @@ module mps_tb;
     first = log_data.size();
     fork
       for (int k = 0; k < searches; k++)
-        send_search(user);
+        send_search(user + 6'(k % users));
     join_none
     do
       @(negedge clk_core);
@@ -1185,11 +1198,15 @@ module mps_tb;
       end else if (report_type(log_data[i]) == RPT_DONE) begin
         found.push_back(log_data[i]);
         compared++;
+        if (done_number(log_data[i]) != number + compared)
+          fail($sformatf("DONE %016h of search %0d, but search %0d has not reported",
+                         log_data[i], done_number(log_data[i]), number + compared));
         if (found.size() != reference.size())
           fail($sformatf("DONE %016h after %0d PEAK reports, the first search gave %0d",
                          log_data[i], found.size() - 1, reference.size() - 1));
         foreach (found[j]) begin
           wanted = reference[j];
+          wanted[59:54] = search_user[number + compared];
           if (report_type(wanted) == RPT_DONE)
             wanted[15:0] = 16'(number + compared);
           if (found[j] !== wanted)
@@ -1208,15 +1225,18 @@ module mps_tb;
   // cases end before the writer could reach a window that is still to be read, however long
   // the stall. In the spread case rpt_ready stays low from the first PEAK report of user 34
   // until the profile of user 35 has been summed, so a second profile waits behind a
-  // selection that is still reporting.
+  // selection that is still reporting. In the last repeated run both combined-profile halves
+  // stay busy so long that the third search's read-out is still waiting when the fourth search
+  // is ready for its last pass, which must wait for it.
   task automatic run_backpressure();
     watchdog_limit = 1500000;
     command_gaps = 1'b1;
     stalled_case("order", 3000);
     stalled_case("spread", 20000);
     command_gaps = 1'b0;
-    repeated_searches(5, REPEAT_STALL);
-    repeated_searches(5, REPEAT_STALL + PASS_CHIPS / 2);
+    repeated_searches(5, 1, REPEAT_STALL);
+    repeated_searches(5, 1, REPEAT_STALL + PASS_CHIPS / 2);
+    repeated_searches(4, 4, LAST_PASS_STALL);
   endtask
 
   // Core reset alone while a search runs and a CONTEXT packet is cut short. The case's user
