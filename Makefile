@@ -622,6 +622,7 @@ bench-selftest:
 	$(call bench_refuses,bench_window_span,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
 	$(call bench_refuses,bench_count_gray,test=windows,BENCH FAIL .*a window just present must end with status 3 after 1 passes)
 	$(call bench_refuses,bench_readout_yield,test=backpressure seed=1,BENCH FAIL .*the first search gave)
+	$(call bench_refuses,bench_readout_full,test=backpressure seed=1,BENCH FAIL .*DONE 2302100000000004 of search 4$(comma) but search 3 has not reported)
 	$(call bench_refuses,bench_dll_unblocked,test=blocked,BENCH FAIL .*report 3640ffc000000000 mismatch$(comma) expected 3640ffc100000000)
 	$(call bench_refuses,bench_epoch_open,test=epoch_last_pass,BENCH FAIL .*must retire the search with status 2 after 8 passes)
 	$(call bench_refuses,bench_epoch_waiting,test=epoch_last_pass,BENCH FAIL .*whose read-out had not been issued)

@@ -211,7 +211,20 @@ split, and that the search after each reset ends with status 0 after 8
 passes. A further sample reset of ordinary timing must give exactly one EVENT
 with the next epoch number.
 
-Both runs fail on the scheduler's earlier rules. ``make bench-selftest``
+The ``backpressure`` run holds ``rpt_ready`` low from the first PEAK for 26
+passes over four searches of one context, so that the third search's read-out
+waits in the scheduler's read-out register while the fourth is ready for its
+last pass. Every search must then end with status 0, its own user and number
+and the first search's peaks, and the DONE reports must come in search
+order. With the last pass allowed to start while the register is full
+(``tests/cases/bench_readout_full.patch``) it fails::
+
+    test=backpressure seed=1 on bench_readout_full.patch: BENCH FAIL at cycle 176120: DONE 2302100000000004 of search 4, but search 3 has not reported
+
+It leaves out the other half of that guard, a read-out issued but not yet
+begun while a last pass waits.
+
+Both epoch runs fail on the scheduler's earlier rules. ``make bench-selftest``
 applies each rule as a patch and requires the failure that the runs gave on
 the RTL before the repair, and a third patch drops only the waiting
 read-out's retirement::
