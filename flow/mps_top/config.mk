@@ -36,9 +36,9 @@ export CORNERS = slow fast
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The stock ABC script, unlike the slice's ABC_AREA script, keeps the top's
-# own logic under the specification's 1.5 times 12,000 cells (16,868 without
-# buffers and ties, against 19,917), and its worst logic path before
-# placement is 0.24 ns slower, far less than the margin
+# own logic under sign-off's size bar of 1.5 times 12,000 cells (buffers and
+# ties aside), which the area script missed by about a tenth. Its worst core
+# logic path before placement was 0.24 ns slower, well inside the margin.
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export SYNTH_CANONICALIZE_TCL = $(BLOCK)/synth_canonicalize.tcl
