@@ -21,6 +21,12 @@ module mps_tb;
   localparam int EPOCH_TIMEOUT = 400;
   localparam int EPOCH_OFFSETS = 64;
 
+  // Core cycles of the long sample reset, WAIT_TIMEOUT during it, and the window start of its
+  // search. A chip count of 0 puts that window start 7,384 chips behind, beyond the lost distance.
+  localparam int HELD_RESET_CYCLES = 3000;
+  localparam int HELD_RESET_TIMEOUT = 10000;
+  localparam int HELD_RESET_WINDOW = 9000;
+
   // Chip count and window start of the last-pass trials, and the cycles from the SEARCH word to
   // the first cycle of the first pass. The window's reads run through buffer address 0, where
   // the writer of the next epoch starts.
@@ -1297,6 +1303,45 @@ module mps_tb;
     finish_case();
   endtask
 
+  // A search sent during a long sample reset, after its epoch EVENT. The window must wait until
+  // the reset ends, whatever the chip count says, and is then lost because the count restarts
+  // at 0. A slice that judged the window from its count during the reset would retire the search
+  // with status 1 at once.
+  task automatic held_reset_search(input logic [5:0] user);
+    int events;
+    int first;
+    int number;
+    int index;
+
+    send_config(8'h02, 31'(HELD_RESET_TIMEOUT));
+    wait_quiet(200);
+    events = epoch_count;
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    while (epoch_count == events)
+      @(posedge clk_core);
+
+    first = log_data.size();
+    send_context(user, random_state(), random_state(), 14'(HELD_RESET_WINDOW));
+    number = searches_decoded;
+    send_search(user);
+    repeat (HELD_RESET_CYCLES) begin
+      @(posedge clk_core);
+      if (log_data.size() != first)
+        fail($sformatf("report %016h during the sample reset: every window must wait until the reset ends",
+                       log_data[first]));
+    end
+
+    @(negedge clk_sample);
+    rst_sample_n = 1'b1;
+    wait_done(number, 1000, index);
+    if (index != first)
+      fail($sformatf("report %016h after the long sample reset, expected the DONE of search %0d",
+                     log_data[first], number));
+    expect_done(log_data[index], ST_LOST, 0,
+                $sformatf("a search sent during the sample reset for window start %0d", HELD_RESET_WINDOW));
+  endtask
+
   // Sample reset alone in mid-search. The searches of the old epoch are retired in order, the
   // running one and the queued ones with status 2; the exact split depends on timing.
   task automatic run_sample_reset();
@@ -1386,6 +1431,10 @@ module mps_tb;
     start_case(4, 0);
     play_records();
     finish_case();
+
+    // Search held through a long sample reset
+    held_reset_search(free_user(3));
+    check_searches_retired();
   endtask
 
   // Both resets from a random state, swept across the chip-count transfer. Reports in flight
