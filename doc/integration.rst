@@ -24,41 +24,34 @@ views of both runs (run record *Integration trial of the top's views*).
 Release 1.2
 -----------
 
-Release 1.2 changes one report field. A tracking slot whose move is refused
-at position 0 or 1023 now reports move 2 (blocked) where release 1.1
-reported 0, so the rake's finger manager can tell a finger held at the end
-of the delay range from a slot that made no decision (*REMBANG-MPS
-interface*, Tracking and the TRACK report). Nothing else at the ports
-changes: the status codes, the other fields, the report order and every
-cycle count are release 1.1's.
+Release 1.2 changes what the block reports in three cases (*REMBANG-MPS
+interface*):
 
-The change is an ECO on release 1.1's routed top. Two cells (a
-``sg13g2_nor2b_1`` and a ``sg13g2_nor3_1``) stand on two former fill sites in
-the top's strip, near ``u_dll``, and the seven nets whose pins changed are
-routed again. No cell moved, the clock tree and the slices are untouched,
-and the outline, pins and pin order are the same. For the chip team this
-means:
+- A tracking slot whose move is refused at position 0 or 1023 reports move
+  2 (blocked) where release 1.1 reported 0, so the rake's finger manager can
+  tell a finger held at the end of the delay range from a slot that made no
+  decision (Tracking and the TRACK report).
+- A sample reset now retires every search whose profile read-out has not
+  begun with DONE status 2, one whose last pass has already started
+  included. Release 1.1 could end such a search with status 0 and peaks of
+  overwritten samples, and assign fingers from them (Resets and sample
+  epoch).
+- A sample reset that reaches the four slices around a ``clk_core`` edge
+  no longer splits their epoch counts. In release 1.1 such a split left
+  every later search and tracking slot waiting until ``WAIT_TIMEOUT``
+  (status 3) until the next core reset.
 
-- the LEF is byte for byte release 1.1's, so the block's footprint, pins,
-  obstructions and antenna figures are unchanged;
-- the Liberty views have the same pins and arcs, and their figures moved by
-  at most 0.13 ps (run ``blk2`` against run ``rel13``, which built release
-  1.1 again);
-- the GDS, netlist, SPEF and SDC are new files. In the mode SDC files the
-  ``-reference_pin`` of the budgets on the ``clk_core`` ports (``cmd_*``,
-  ``rpt_*`` and the scan and test pins) is now
-  ``u_finger_mgr/srch_rpt_data[10]$_DFFE_PP_/CLK`` in place of
-  ``u_profile_sum/prof_number[13]$_DFFE_PP_/CLK``. The constraints count the budgets
-  from the core clock's mean arrival at the registers, and the SDC writer
-  turns that into one register's clock pin, which on the new parasitics is
-  another register. The budgets themselves did not change.
+Nothing else at the ports changes: the other status codes and fields, the
+report order and every cycle count are release 1.1's.
 
-``make views-eco`` writes release 1.2's views under
-``build/handoff/mps_top-blocked``, with the same file names as release
-1.1's under ``build/handoff/mps_top``. The figures in the rest of this
-document are release 1.1's unless they say otherwise. Those of the top's
-own timing moved by no more than the Liberty figures above, and run
-``blk2``'s record (*Release 1.2 ECO*) gives release 1.2's sign-off figures.
+The top is laid out anew (run ``rel16``), and its synthesis now uses the
+stock ABC script, so the whole strip is placed and routed again. The slices
+are release 1.1's, the same files byte for byte. The outline, the pin edges,
+layers and shapes, the straps and the keep-outs are release 1.1's, but the
+pin placer put some pins at other positions along their edge (*Pins*), and
+the GDS, LEF, Liberty views, netlist, SPEF and SDC are all new files. The
+figures in this document are release 1.2's, from run ``rel16``, where that
+run gives them, and name their run otherwise.
 
 Pins
 ----

@@ -798,16 +798,46 @@ before the next edge of either clock, which leaves about 27 ns, and must set
 Cell counts
 -----------
 
-The table below is generated from the final databases of run
-``rel10`` by ``scripts/cell_table.py`` (``make cell-table``), and the
-plan includes its output unchanged. A cell belongs to the unit whose name
-heads its instance path. Buffers and delay cells that the flow or the ECO
-inserted are taken out of the units and counted by the cause that their name
-prefix records:
+The specification plans each slice at about 17,000 cells and the top's own
+logic at about 12,000, about 80,000 placed cells in all. Sign-off's size
+check holds the synthesized netlist of each level to 1.5 times its planned
+figure, buffers and ties aside. Both levels pass that check, and the placed
+block misses the plan:
+
+==================== ============ ============================ ============
+level                planned      synthesized logic (bar)      placed cells
+==================== ============ ============================ ============
+``mps_slice``        about 17,000 22,743 (25,500)              30,090
+``mps_top``, own     about 12,000 16,855 (18,000)              24,093
+whole block          about 80,000                              144,453
+==================== ============ ============================ ============
+
+The placed figures are from run ``rel16``'s final databases, and the
+synthesized ones are sign-off's size figures of that run. Each slice places
+1.77 times the plan, the top 2.0 times and the block 1.81 times. Two causes
+account for it. The slice's logic (23,369 cells without the inserted ones)
+is above the planned 17,000 because the correlator array, the dump chain and
+the delay line with its shadow hold 4,987 of its 5,521 flops, and
+``HYP_PER_PASS`` stays at 32, which is the only value within 24 to 40 that
+divides 256 hypotheses into whole passes and so keeps exactly 4,096 cycles
+per search. And the flow inserts a fifth to a quarter of each level's cells
+as buffers (6,721 in the slice, 5,565 at the top), most of them for the
+clock trees, for ``scan_en`` and the resets, which every flop takes, and for
+the broadcasts across the slice and the strip. The slice outline was fixed
+from the synthesized area at RTL freeze (see *Floorplan*). The top's
+synthesis uses the stock ABC script, which gives fewer cells than the area
+script that the slice keeps (``flow/mps_top/config.mk``).
+
+The table below is generated from the final databases of run ``rel16`` by
+``scripts/cell_table.py`` (``make cell-table``), and the plan includes its
+output unchanged. A cell belongs to the unit whose name heads its instance
+path. Buffers and delay cells that the flow or the sign-off ECO inserted are
+taken out of the units and counted by the cause that their name prefix
+records:
 
 - clock tree: ``clkbuf``, ``clkload``, ``delaybuf``, the SRAM clock hookup
   (``macro_clock``) and the ECO's ``eco_clkbuf``. The clock-tree row includes
-  the tree builder's dummy loads, which are inverters (378 in the slice, 13
+  the tree builder's dummy loads, which are inverters (378 in the slice, 12
   at the top).
 - hold: ``hold``, from the hold repair after the clock tree, after global
   routing and in the ECO.
@@ -820,18 +850,18 @@ prefix records:
 - placement repair: ``place``, the design repair that timing-driven global
   placement keeps. The tool does not name the cause of each buffer. In the
   slice it found 31 slew, 300 fanout and 1 capacitance violations and 19 long
-  wires and inserted 3,282 buffers in 338 nets. At the top it found 259, 317,
-  202 and 225 and inserted 3,435 buffers in 658 nets.
+  wires and inserted 3,282 buffers in 338 nets. At the top its first round
+  found 222, 500, 205 and 230 and inserted 3,323 buffers in 864 nets.
 - setup repair: ``rebuffer``, ``split`` and ``gain``. In this run setup
   repair inserted no buffer in the slice and 4 at the top. Otherwise it only
   resized cells.
 - port buffers: ``input`` and ``output``.
 
-The third table below follows each design-repair buffer up its buffer chain to the
-port or register that drives the net. In the slice, 1,885 of the 4,039 carry
-``scan_en`` to the 5,519 scan flops and 900 carry the two resets, which every
-flop takes. Most of the rest sit on the broadcasts from the slice control and
-the correlator groups to the array. The same two nets take 1,662 of 4,528 at
+The third table below follows each design-repair buffer up its buffer chain
+to the port or register that drives the net. In the slice, 1,885 of the
+4,039 carry ``scan_en`` to the 5,519 scan flops and 900 carry the two
+resets. Most of the rest sit on the broadcasts from the slice control and
+the correlator groups to the array. The same two nets take 1,663 of 4,210 at
 the top.
 
 .. include:: cell_counts.rst
@@ -839,17 +869,8 @@ the top.
 The unit rows and the inserted-buffer row add up to the standard-cell row.
 ``scripts/count_cells.py``, which the flow runs after each stage, counts only
 ``buf`` and ``dlygate`` cells as buffers, so its figure without buffers
-(23,747 for the slice, 21,815 for the top) keeps the 378 and 13 dummy-load
+(23,747 for the slice, 18,540 for the top) keeps the 378 and 12 dummy-load
 inverters that the table above moves to the clock tree.
-
-The slice's logic (23,369 cells without the inserted ones) is above the
-planned 17,000 because the correlator array, the dump chain and the delay line
-with its shadow hold 4,987 of its 5,521 flops. ``HYP_PER_PASS`` stays at 32,
-which is the only value within 24 to 40 that divides 256 hypotheses into whole
-passes and so keeps exactly 4,096 cycles per search. The planned size is
-corrected to these figures instead, and the slice outline was fixed from them
-at RTL freeze (see *Floorplan*).
-
 Search time
 -----------
 

@@ -70,11 +70,25 @@ sign-off runs in ``designs/mps_top.json``.
 Mutant survivors
 ----------------
 
-Sign-off's mutant check in run ``pass4-clean`` left five survivors in the
-slice's draw and four in the top's. None of them can be caught by a bench
-at the top's ports. Four cannot be reached by any input, two are undone by
-the reset before it ends, and three change a signal inside the design in
-cycles in which nothing at the ports depends on it.
+Sign-off's mutant check left five survivors in the slice's draw (run
+``rel16``, the same five as in run ``pass4-clean``) and four in the top's
+(``signoff run --only lock,design,bench,coverage,mutants`` on commit
+``a8dbd2d``'s RTL and bench). None of them can be caught by a bench at the
+top's ports. Four cannot be reached by any input, two are undone by the
+reset before it ends, and three change a signal inside the design in cycles
+in which nothing at the ports depends on it.
+
+The top's draw on the repaired scheduler first left two more, and each got
+a test. With the read-out register dropped from the last pass's guard
+(draw 26), ``backpressure`` now holds a last pass behind a waiting read-out
+(``tests/cases/bench_readout_full.patch``). With slice 2's first
+synchronizer stage of the running flag held at 1 (draw 19), that slice
+judged windows from its cleared chip count during a sample reset, and
+``sample_reset`` now sends a search with a window start of 9,000 during a
+long sample reset and requires it to wait until the release. Forced in a
+trial run, that stage gave ``BENCH FAIL at cycle 19327: report
+2f04000000000005 during the sample reset: every window must wait until the
+reset ends``. Neither survives the draw on commit ``a8dbd2d``.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +136,7 @@ cycles in which nothing at the ports depends on it.
        ``profile_out`` in cycles in which neither the read-modify-write
        (which takes it three cycles after its own read) nor ``res_bin``
        (loaded only under ``readout_pipe[2]``) takes it.
-   * - top 2
+   * - top 3
      - bit 30 of ``list_value_q[i]`` read as 0 in the peak list's compare
      - unreachable
      - A mixer output is at most 256 in magnitude, so a dump power is at

@@ -8,6 +8,17 @@ assignments of the UPDATE state. It was asked for as an ECO: release 1.1's
 RTL and scripts stay as they are, the change is made on release 1.1's
 routed top, and the slices are not touched.
 
+This record is of the ECO as it ran, up to commit ``db84d42``. Release 1.2
+is now laid out anew (*Release runs*, Run ``rel16``), with the blocked move
+and the sample-epoch repairs in the RTL, so the Makefile and CI no longer
+run the ECO. Its script, patch and configuration stay in the tree as they
+were (``flow/mps_top/eco_blocked.tcl``, ``eco/track_blocked.patch``,
+``eco/mps_top.json``, ``eco/mps_top_blocked.toml``, the last one moved from
+``signoff/``). The ECO could not serve the new layout in any case: on a
+netlist of commit ``5010a81``'s RTL (release 1.1's ``mps_dll``) synthesized
+with the stock ABC script, which the top now uses, its net search stopped
+with "ECO: no net carries earlier and not later".
+
 Release 1.1 has no spare cells, so the ECO cannot be metal-only. It adds two
 cells on fill sites, which changes the base layers under them, and routes
 the nets whose pins change.
