@@ -12,14 +12,16 @@ not need). What is seen at the ports, packets and reports included, is
 specified in *REMBANG-MPS interface*.
 
 Every figure below names the run it was taken from. Most are from run
-``rel10``, the release run of release 1.1: a ``make signoff`` from a fresh
-clone of commit ``056b0f8``, in which both levels passed the ``signoff``
-command and their ``signoff run --release`` (run record *Release runs*).
-Those that
-``make signoff`` does not produce (the read-back of the SDC files and the
-settling time of ``scan_en``) are from run ``pass4-clean``, a ``make
-signoff`` of commit ``9855c8f``, and say so. The integration trial ran on the
-views of both runs (run record *Integration trial of the top's views*).
+``rel16``, the release run of release 1.2: a ``make signoff`` of commit
+``c1e1960``, in which both levels passed the ``signoff`` command and their
+``signoff run --release``. Those that ``make signoff`` does not produce name
+an older run. The read-back of the SDC files and the settling time of
+``scan_en`` are from run ``pass4-clean``, a ``make signoff`` of commit
+``9855c8f``. The antenna ratios behind the top's inputs are from run
+``rel10``, the release run of release 1.1, a ``make signoff`` from a fresh
+clone of commit ``056b0f8`` (run record *Release runs*). The integration
+trial ran on the views of runs ``pass4-clean`` and ``rel16`` (run record
+*Integration trial of the top's views*).
 
 Release 1.2
 -----------
@@ -57,8 +59,7 @@ Pins
 ----
 
 Coordinates are in um from the lower-left corner of the outline, from the
-abstract of run ``rel10`` (the same as in runs ``rel1`` to ``rel4``). Every signal pin
-sits on the outline edge.
+abstract of run ``rel16``. Every signal pin sits on the outline edge.
 West and east pins are 0.72 x 0.20 um on Metal3, south pins 0.20 x 0.72 um
 on Metal2. For a bus the table gives the range from its lowest to its highest
 bit position.
@@ -68,17 +69,17 @@ pin              dir   width edge  layer     position (um)
 ================ ===== ===== ===== ========= ============================
 ``cmd_valid``    in    1     west  Metal3    y 222.6
 ``cmd_ready``    out   1     west  Metal3    y 223.4
-``rst_sample_n`` in    1     west  Metal3    y 231.8
-``rst_core_n``   in    1     west  Metal3    y 232.7
-``smp_valid``    in    4     west  Metal3    y 233.5 to 236.0
+``smp_valid``    in    4     west  Metal3    y 231.8 to 236.0
+``rst_sample_n`` in    1     west  Metal3    y 232.7
+``rst_core_n``   in    1     west  Metal3    y 234.4
 ``clk_sample``   in    1     west  Metal3    y 236.9
 ``cmd_data``     in    32    west  Metal3    y 237.7 to 263.8
 ``smp_i``        in    32    west  Metal3    y 264.6 to 290.6
 ``smp_q``        in    32    west  Metal3    y 291.5 to 317.5
+``rpt_ready``    in    1     east  Metal3    y 126.0
+``rpt_valid``    out   1     east  Metal3    y 126.8
 ``rpt_data``     out   64    east  Metal3    y 127.7 to 180.6
-``rpt_valid``    out   1     east  Metal3    y 283.9
-``rpt_ready``    in    1     east  Metal3    y 293.2
-``scan_out``     out   20    south Metal2    x 1,845.1 to 2,114.9
+``scan_out``     out   20    south Metal2    x 1,845.1 to 2,115.8
 ``scan_in``      in    20    south Metal2    x 1,846.1 to 2,124.5
 ``scan_en``      in    1     south Metal2    x 1,862.4
 ``test_mode``    in    1     south Metal2    x 1,864.3
@@ -95,11 +96,11 @@ Clocks and port budgets
 
 ============== ============== ============================== ==============================
 clock          period         registers at the block's pins  latency inside the block,
-                                                             run ``rel10``
+                                                             run ``rel16``
                                                              (slow, typical, fast)
 ============== ============== ============================== ==============================
-``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           3.12, 2.00, 1.39 ns
-``clk_sample`` 32.55 ns       ``smp_*``                      2.81, 1.78, 1.24 ns
+``clk_core``   8.68 ns        ``cmd_*``, ``rpt_*``           2.98, 1.92, 1.34 ns
+``clk_sample`` 32.55 ns       ``smp_*``                      2.29, 1.49, 1.03 ns
 both in shift  40 ns (25 MHz) ``scan_*``
 ============== ============== ============================== ==============================
 
@@ -124,15 +125,15 @@ Every output comes straight from a register. The block was signed off with an
 
 ==================================== ============ ============ =========================
 ports                                input delay  output delay setup slack left (slow),
-                                                               run ``rel10``
+                                                               run ``rel16``
 ==================================== ============ ============ =========================
-``smp_*`` on ``clk_sample``          13.0 ns                   +17.43 ns
-``cmd_valid``, ``cmd_data``          4.3 ns                    +0.89 ns
-``cmd_ready``                                     4.3 ns       +2.20 ns
-``rpt_ready``                        3.5 ns                    +1.31 ns
-``rpt_valid``, ``rpt_data``                       3.5 ns       +2.30 ns
-``scan_in`` (shift)                  40% (16 ns)               +20.58 ns
-``scan_out`` (shift)                              40% (16 ns)  +20.40 ns
+``smp_*`` on ``clk_sample``          13.0 ns                   +16.29 ns
+``cmd_valid``, ``cmd_data``          4.3 ns                    +0.86 ns
+``cmd_ready``                                     4.3 ns       +2.26 ns
+``rpt_ready``                        3.5 ns                    +1.11 ns
+``rpt_valid``, ``rpt_data``                       3.5 ns       +2.50 ns
+``scan_in`` (shift)                  40% (16 ns)               +21.32 ns
+``scan_out`` (shift)                              40% (16 ns)  +20.37 ns
 ==================================== ============ ============ =========================
 
 The slack is the worst of each group in the top's sign-off, mode ``func``
@@ -177,12 +178,12 @@ bound's figures below from the block's sign-off.
 ================ ======================== ===================================
 reset            ``func`` (synchronizers) ``shift`` (bypass to the registers)
 ================ ======================== ===================================
-``rst_core_n``   +7.52 ns                 +1.01 ns
-``rst_sample_n`` +8.03 ns                 +3.30 ns
+``rst_core_n``   +7.54 ns                 +1.38 ns
+``rst_sample_n`` +8.18 ns                 +2.87 ns
 ================ ======================== ===================================
 
 These are the worst setup or recovery slacks against the 8.68 ns bound at
-slow in the top's sign-off of run ``rel10``.
+slow in the top's sign-off of run ``rel16``.
 
 Handshakes
 ----------
@@ -206,7 +207,7 @@ block and of each slice, and everything below. The chip joins each strap at
 both of its ends, on TopMetal2 just outside the west and east edges. The
 abstract's TopMetal2 obstruction covers the whole width (see *Keep-outs*), so
 the edge is the only place where a chip router can reach a strap. In the
-abstract of run ``rel10`` each strap is one pin shape over the full width,
+abstract of run ``rel16`` each strap is one pin shape over the full width,
 plus a 2 um shape at each edge.
 
 The straps reach the outline in builds from commit ``49a8bcc`` on. In earlier
@@ -217,16 +218,16 @@ router and must not go to the chip.
 The specification allows 3% static IR drop per rail (36 mV at 1.2 V), split
 2.0% for the slice and 1.0% for the top, so by budget the block takes the
 whole 3% and leaves the chip nothing. The measured drops on ``VDD`` in the
-sign-off of run ``rel10`` are far below the budget: 0.62 mV in a slice and 0.79
-mV in the top, 1.42 mV (0.12%) added together by the project's own IR sum
+sign-off of run ``rel16`` are far below the budget: 0.62 mV in a slice and 0.95
+mV in the top, 1.57 mV (0.13%) added together by the project's own IR sum
 (``make check-ir-sum``), which takes each level's worst rail for both rails
 (``VSS`` alone: 0.35 and 0.81 mV). Each level
 was analysed with ideal supplies along all of its supply pins, which for the
 top means every TopMetal2 strap held at the supply over its whole length. If
-the chip accepts the measured figure, it has 2.88% (34.6 mV) for its own grid
+the chip accepts the measured figure, it has 2.87% (34.4 mV) for its own grid
 up to the straps, including the drop along each strap from the point where the
 chip feeds it. The sign-off power figure of the block over the bench workload
-in run ``rel10`` is 192.0 mW, of which 155.3 mW is counted on its macros,
+in run ``rel16`` is 192.0 mW, of which 155.3 mW is counted on its macros,
 mostly the four slices at 38.7 mW each.
 
 Keep-outs
@@ -242,7 +243,7 @@ core is inset from the outline by 20.16 um on the west and east, 18.9 um on
 the south and 20.52 um on the north, and the margin holds only pin wires and
 the ends of the straps. The block asks for no placement halo from the chip
 beyond room to reach the pins and the strap ends on their layers. These
-figures are from the abstract of run ``rel10``.
+figures are from the abstract of run ``rel16``.
 
 Antennas
 --------
@@ -254,7 +255,7 @@ the block a driver often joins its pin only through a metal above the pin's
 layer, and a checker would credit its diffusion to the pin's layer and pass a
 long wire there without a diode. The chip should therefore treat a net driven
 by one of the block's outputs as having no diode at the block's end. The
-abstract of run ``rel10`` gives gate area on all 128 inputs and no diffusion
+abstract of run ``rel16`` gives gate area on all 128 inputs and no diffusion
 area. Abstracts built before commit ``de61b8b``, such as that of run
 ``pass4-clean``, still give their outputs a diffusion area.
 
@@ -282,9 +283,11 @@ inputs           largest own ratio,        pin and layer
 ``test_mode``    0.00
 ================ ========================= =============================
 
-The check leaves out the two clock pins. In run ``rel10`` no input is over
-100 (run ``rel4``: at most 95.06), so the chip keeps a cumulative ratio of at least 126 at every input. The
-top's ECO repairs antennas to half the rule's cumulative ratios since commit
+The check leaves out the two clock pins. It was not run on the new top of
+run ``rel16``, so these ratios are those of release 1.1's layout. In run
+``rel10`` no input is over 100 (run ``rel4``: at most 95.06), so the chip
+keeps a cumulative ratio of at least 126 at every input. The top's ECO
+repairs antennas to half the rule's cumulative ratios since commit
 ``8751f86``; in run ``rel1``, before it, the largest was 196.19 at
 ``smp_q[18]`` and 39 of the 126 inputs were over 100. A chip whose own wire
 at an input would use up that margin should place a diode beside the pin.
@@ -309,13 +312,13 @@ chains      clock          owner      flops per chain
 =========== ============== ========== ==================
 4a to 4a+2  ``clk_core``   slice a    1,783, 1,784, 1,886
 4a+3        ``clk_sample`` slice a    66
-16 to 18    ``clk_core``   top        1,179
+16 to 18    ``clk_core``   top        1,177
 19          ``clk_sample`` top        68
 =========== ============== ========== ==================
 
-The chain lengths are those of run ``rel10`` (the same as in runs ``rel1`` to ``rel4``). The longest chain has 1,886
+The chain lengths are those of run ``rel16``. The longest chain has 1,886
 flops, so one load takes 75.4 us at 25 MHz. No chain mixes the two clocks, and
-the scan shift simulation of run ``rel10`` shifted all 20. ``test_mode`` high
+the scan shift simulation of run ``rel16`` shifted all 20. ``test_mode`` high
 forces every clock gate open and passes the reset pins straight to the
 registers, past the synchronizers, which are not on a chain. ``scan_en`` high
 selects shift.
@@ -390,14 +393,31 @@ of the arcs, since the chip applies its own.
 How far the views stand from the block's sign-off was tried in an empty chip
 (run record *Integration trial of the top's views*). With the chip's
 registers clocked at the mean latency of the table in *Clocks and port
-budgets*, derated by 5% as sign-off derates it, the views of run ``rel10``
-read nothing over 0.02 ns above sign-off at slow and typical, and up to
-0.067 ns at fast (``cmd_data`` setup; ``cmd_valid`` setup 0.051,
-``rpt_ready`` setup 0.048 and ``scan_in`` setup 0.040), and outputs read
-0.01 to 0.47 ns below it. A chip should keep those amounts as margin on the
-ports named. Sign-off's report gives no figure for ``rpt_ready`` hold and
-for most ``cmd_data`` bits (it lists the worst path at each endpoint), so
-those were not compared on run ``rel10``'s views. The reset arcs are recovery and removal
+budgets*, derated by 5% as sign-off derates it, the views of run ``rel16``
+read the ports in the table below more than 0.02 ns above sign-off, the same
+in both modes. A dash marks a corner at which the port reads no more than
+0.02 ns above sign-off. Every output check that the table does not list
+reads 0.02 to 1.38 ns below sign-off.
+
+=============== ===== ========= ========= =========
+ports           check slow      typical   fast
+=============== ===== ========= ========= =========
+``cmd_ready``   hold  +0.597 ns +0.285 ns +0.084 ns
+``cmd_data``    hold  -         +0.034 ns -
+``smp_i``       hold  +0.049 ns +0.063 ns -
+``smp_q``       hold  +0.025 ns +0.039 ns -
+``smp_valid``   hold  +0.025 ns -         -
+``smp_i``       setup +0.026 ns -         +0.022 ns
+``smp_q``       setup +0.026 ns -         +0.036 ns
+``smp_valid``   setup +0.026 ns -         +0.029 ns
+``scan_in``     setup +0.031 ns -         +0.051 ns
+=============== ===== ========= ========= =========
+
+A chip should keep those amounts as margin on the ports named. Sign-off's
+report gives no figure for ``rpt_ready`` hold, for ``cmd_valid`` hold at
+slow and for most ``cmd_data`` bits (31 of 32 for setup, 22 to 25 of 32 for
+hold), because it lists the worst path at each endpoint, so those were not
+compared on run ``rel16``'s views. The reset arcs are recovery and removal
 checks, not sign-off's bound, so their figures come from the table in
 *Resets*.
 
@@ -405,14 +425,14 @@ The two SDC files are plain SDC, one per sign-off mode, which any timer can
 read. ``flow/common/mode_sdc.tcl`` reads the committed constraints on the
 final database with all three corners loaded and writes what the timer
 resolved. Each port budget is given against the clock pin of one register
-near the mean clock arrival (``-reference_pin``), in run ``rel10``
-``u_profile_sum/prof_number[13]`` for ``clk_core`` and ``sample_q[11]`` for
+near the mean clock arrival (``-reference_pin``), in run ``rel16``
+``u_dll/diff_high_q[11]`` for ``clk_core`` and ``sample_q[10]`` for
 ``clk_sample``. The files hold the mode's case
 analysis on ``scan_en`` and ``test_mode``, the 5% OCV derates, the
 ``sg13g2_buf_2`` drivers and the 10 fF loads. Read back in ``sta`` on the
 hand-off netlist, SPEF and slow Liberty of run ``pass4-clean``, they gave the
 same worst slack in each mode as the committed constraints (run record
 *Integration trial of the top's views*). This read-back is not part of
-``make signoff`` and was not repeated on the views of run ``rel10``. They describe the block on its own,
+``make signoff`` and was not repeated on the views of run ``rel16``. They describe the block on its own,
 so the chip's constraints should take the budgets from the table in *Clocks
 and port budgets* instead.
