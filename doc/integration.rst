@@ -13,8 +13,9 @@ specified in *REMBANG-MPS interface*.
 
 Every figure below names the run it was taken from. Most are from run
 ``rel16``, the release run of release 1.2: a ``make signoff`` of commit
-``c1e1960``, in which both levels passed the ``signoff`` command and their
-``signoff run --release``. Those that ``make signoff`` does not produce name
+``c1e1960`` on stages built in the same clone, in which both levels passed
+the ``signoff`` command and their ``signoff run --release`` (run record
+*Release runs*, Run ``rel16``). Those that ``make signoff`` does not produce name
 an older run. The read-back of the SDC files and the settling time of
 ``scan_en`` are from run ``pass4-clean``, a ``make signoff`` of commit
 ``9855c8f``. The antenna ratios behind the top's inputs are from run

@@ -59,3 +59,5 @@ rel14,2026-12-26,mps_top_blocked,ECO and sign-off (release 1.2's top); SIGNOFF P
 rel15,2026-12-26,mps_slice,GDS and signoff run --release (fresh clone of 3c92a5d; make signoff stopped once and resumed from its stamps; no record written); SIGNOFF PASS with record compared (DRC 735 s),+0.415,0,+0.031,0,0,not counted,651918,release.rst
 rel15,2026-12-26,mps_top,GDS and signoff run --release (release 1.1's top in the same build); SIGNOFF PASS with record compared (DRC 1605 s); own checks pass,+0.757,0,+0.033,0,0,not counted,474587,release.rst
 rel15,2026-12-26,mps_top_blocked,ECO and signoff run --release (release 1.2's top in the same build); SIGNOFF PASS with frozen goals and record compared (DRC 1779 s); own checks pass,+0.757,0,+0.033,0,0,not counted,474605,release.rst
+rel16,2026-12-27,mps_slice,GDS and sign-off (release 1.2 release build; slice stages at db84d42 in the clone; make signoff at c1e1960); SIGNOFF PASS with record (DRC 1657 s); release run PASS with record compared (DRC 1215 s),+0.415,0,+0.031,0,0,not counted,651918,release.rst
+rel16,2026-12-27,mps_top,GDS and sign-off (release 1.2 top laid out anew at 5e95f0b; make signoff at c1e1960); SIGNOFF PASS with record (DRC 4432 s); release run PASS with record compared (DRC 2142 s); own checks pass,+0.854,0,+0.023,0,0,not counted,481847,release.rst

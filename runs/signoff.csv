@@ -16,33 +16,17 @@ mps_slice,timed_endpoints,33662
 mps_slice,wire_length_um,1.60745e+06
 mps_top,bench_search_cycles,4096
 mps_top,bench_search_passes,8
-mps_top,cell_area_um2,474587
+mps_top,cell_area_um2,481847
 mps_top,core_area_um2,8.94703e+06
 mps_top,die_area_um2,9.20102e+06
-mps_top,excepted_endpoints,5174
+mps_top,excepted_endpoints,5182
 mps_top,exceptions,6
-mps_top,hold_slack_ns,0.033285
+mps_top,hold_slack_ns,0.023066
 mps_top,max_delays_ns,8.68
 mps_top,period_ns,8.68
-mps_top,power_mw,191.971
+mps_top,power_mw,191.979
 mps_top,search_cycles_per_pass,512
-mps_top,setup_slack_ns,0.756866
-mps_top,synth_cells,22009
-mps_top,timed_endpoints,20806
-mps_top,wire_length_um,2.46602e+06
-mps_top_blocked,bench_search_cycles,4096
-mps_top_blocked,bench_search_passes,8
-mps_top_blocked,cell_area_um2,474605
-mps_top_blocked,core_area_um2,8.94703e+06
-mps_top_blocked,die_area_um2,9.20102e+06
-mps_top_blocked,excepted_endpoints,5174
-mps_top_blocked,exceptions,6
-mps_top_blocked,hold_slack_ns,0.033285
-mps_top_blocked,max_delays_ns,8.68
-mps_top_blocked,period_ns,8.68
-mps_top_blocked,power_mw,191.971
-mps_top_blocked,search_cycles_per_pass,512
-mps_top_blocked,setup_slack_ns,0.756866
-mps_top_blocked,synth_cells,22209
-mps_top_blocked,timed_endpoints,20806
-mps_top_blocked,wire_length_um,2.46618e+06
+mps_top,setup_slack_ns,0.853716
+mps_top,synth_cells,19262
+mps_top,timed_endpoints,20780
+mps_top,wire_length_um,2.41082e+06
